@@ -1,0 +1,24 @@
+module fakeram7_64x256 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [5:0] addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [0:63];
+
+  // a write replaces the row, and the read port gives the row as it was before the edge
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
