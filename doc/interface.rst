@@ -321,7 +321,7 @@ Registers
    * - 0x000
      - ``STATUS``
      - read, write 1 to clear bit 1
-     - 0x0000_0002
+     - 0x0000_0003
      - [0] busy, [1] cleared, [2] core ready, [3] sensor ready
    * - 0x004
      - ``COMMAND``
