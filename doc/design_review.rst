@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases
+through it and recomputing its budgets. Rows 1 to 12 come from the review of
+the first plan and rows A to C from a second review of the plan after those
+fixes. Bench tests are runs of the top-level testbench, selected with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At the full request rate the key bus has no idle cycle. A way write waits
+       without limit, and an APB transfer held until it completes would stall
+       the bus.
+     - serious
+     - Commands are posted and show ``busy`` and ``WAIT_COUNT``. Trie and
+       bitmap writes take the first cycle in which their memory is not read.
+       A way write takes the first cycle without a probe, and the parser must
+       leave one.
+     - ``+test=updates``
+   * - 2
+     - Two VRFs reach the same level-1 row. The second fails the tag there,
+       walks on to a level-2 row whose tag names that level-1 row, and takes
+       the result of the first VRF.
+     - serious
+     - A tag mismatch, a parity error or a row without a child ends the walk.
+     - ``+test=trie``
+   * - 3
+     - All IPv4-mapped groups have zero in ``req_grp[127:96]``, so 232.0.0.0/8
+       and 239.0.0.0/8 in one VRF index the same trie rows.
+     - serious
+     - An IPv4-mapped group indexes the trie with ``req_grp[31:0]``.
+     - ``+test=trie``
+   * - 4
+     - At the full rate the trie result register already holds the next
+       request when the priority merge reads it. A request that misses all ways
+       takes the group-range result of its neighbour.
+     - serious
+     - The trie result is held in a second register, loaded at edge 10, until
+       the priority merge takes it at edge 12.
+     - ``+test=priority``
+   * - 5
+     - A core reset between the row writes of one slot clears the bucket, and
+       the last row, with the valid bit, lands on zeros. The slot is valid with
+       a wrong key or bad parity, and software is not told.
+     - serious
+     - Each core reset sets the sticky ``cleared`` bit, and commands are refused
+       until software clears it. Commands during reset or clear end with
+       ``apb_pslverr``. Status reads always complete.
+     - ``+test=core_reset``
+   * - 6
+     - ``presetn`` clears the command and data while the core still sees the
+       request, and the core issues a zeroed or torn command.
+     - serious
+     - ``COMMAND`` and the staging row are not reset, and the core copies them
+       at the synchronized request edge.
+     - ``+test=apb_reset``
+   * - 7
+     - The reset synchronizer delays ``rst_n`` by two or three cycles. Requests
+       taken after ``rst_n`` falls are lost, and requests just after it rises
+       meet logic still in reset.
+     - serious
+     - The cycle counts at both edges and the request port in each cycle
+       between are specified. Requests in flight when the reset takes effect
+       return no result. ``presetn`` is synchronous to ``pclk``.
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - 8
+     - A 22 um band carries about 346 edge pins and 736 nets against 1,069
+       horizontal tracks, before the hash wiring.
+     - minor
+     - The band is 30 um high, the delayed key copies stand in the channels,
+       and edge pins alternate between M2 and M4.
+     - global route of the way at its first placement, with the congestion
+       map (planned, not done)
+   * - 9
+     - With one feed point per bump at a 50 um pitch, the memories of the ways
+       alone give about 1.6% drop at the top, against a share of 1.5%.
+     - minor
+     - Each bump is entered as the feed points under its 16 um pad, which
+       gives about 1.0 to 1.2%. The pitch over the ways falls to 40 um if that
+       is not enough.
+     - signoff IR at the top (planned, not done)
+   * - 10
+     - With 4,000 um2 of cells a 170 x 190 um way is at 55.9%, and the clock
+       tree and repair add 8 to 24% of cell area.
+     - minor
+     - The width of the way is computed from the synthesized cell area at 54%.
+     - utilization script after the first placement (planned, not done)
+   * - 11
+     - A bitmap write needs 256 data bits, 6 row bits and a table select, more
+       than the key bus carries.
+     - minor
+     - Trie and bitmap writes take their data from the staging row.
+     - ``+test=updates``
+   * - 12
+     - With parity checked on valid slots only, a flipped valid bit removes an
+       entry silently. A command naming bitmap row 64 or a ninth memory at
+       ``SLOTS`` = 3 has no defined result.
+     - minor
+     - Parity covers the valid bit and is checked on all slots. A command
+       naming a row or memory that does not exist ends with ``apb_pslverr``.
+     - ``+test=parity``, ``+test=updates``
+   * - A
+     - A live slot is rewritten row by row. A parity group of 40 bits that
+       crosses two memories is torn between the writes, and each lookup of the
+       bucket reports a parity error, also on hits in its healthy slots.
+     - serious
+     - Groups of 32 bits, each with its parity in bit 31 and inside one
+       memory row.
+     - ``+test=parity``
+   * - B
+     - An APB reset while a way write waits for the key bus. The APB side
+       accepts a later command while the core still holds the first, and the
+       handshake of the first completes the later one, which is never written.
+     - serious
+     - After an APB reset ``busy`` stays set until refilled synchronizers show
+       that the core holds no command and its acknowledge is low.
+     - ``+test=apb_reset``
+   * - C
+     - A ``presetn`` of one ``pclk`` cycle is shorter than a ``sens_clk``
+       period, and the sensor domain can miss it.
+     - serious
+     - The reset request is held in the ``pclk`` domain until the sensor
+       domain acknowledges it, and sensor control writes wait until then.
+     - ``+test=sensor``
+
+The first review also recomputed the widths of request, key, slot and result,
+the memory counts for each value of ``SLOTS``, the latency and the alignment of
+inner and outer results, the order of writes against lookups, the memory read
+paths at SS with the 10% derate, the top port budgets, hold at FF, the
+unbuffered clock hop over an inner way, chains of 700 at 100 MHz, the drop on
+the sensor supply and the die arithmetic, and found them sound. The SLVT share
+was not judged.

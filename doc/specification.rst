@@ -1,0 +1,695 @@
+Specification
+=============
+
+Braemar-MFIB is the multicast route lookup engine of one packet pipeline. For
+each request it looks up the (S,G) and (\*,G) keys of the packet in four hashed
+way partitions and the group prefix in a multibit trie, chooses one result by
+fixed priority, checks the reverse path and returns a 52-bit result. It accepts
+a request every second cycle of a 1.0 GHz clock and answers 13 cycles after the
+request. The design is built in ASAP7 and closes setup at the slow corner (SS,
+0.63 V, 100 C) with on-chip variation.
+
+The four ways are one hardened block, ``mfib_way``, placed twice as drawn and
+twice mirrored. All other logic is placed flat in the spine of the top level
+``mfib``, between the two inner ways. Ports, registers, table layouts and reset
+cycle counts are given in *Interface*, which is the reference for verification.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Contents
+   * - ``mfib``
+     - top level
+     - request stage, trie, way merge, priority merge and reverse path, update
+       unit, sensor interface
+   * - ``mfib_way``
+     - ``u_way0`` to ``u_way3``, west to east
+     - one way with its ten bucket memories
+   * - ``tvsense``
+     - ``u_sensor``
+     - thermal and voltage sensor, a black box of 18 x 18 um
+   * - ``mfib_sram_256x128``
+     - ten in each way
+     - wrapper of ``fakeram_256x128``
+   * - ``mfib_sram_256x64``
+     - six, one per trie level
+     - wrapper of ``fakeram_256x64``
+   * - ``mfib_sram_64x256``
+     - one
+     - wrapper of ``fakeram7_64x256``, the reverse-path bitmap
+   * - ``mfib_sync``
+     - at each crossing
+     - two-stage synchronizer
+   * - ``mfib_clock_gate``
+     - at each gated register group
+     - ``ICGx1`` clock gate with its test enable on ``scan_en``
+
+``u_way1`` and ``u_way2`` are the inner ways, and ``u_way0`` and ``u_way3`` the
+outer ones. Each way is told its index by the tie-off ``way_id``, and no
+instance overrides a parameter. ``mfib_pkg`` holds the sizes and field
+positions. ``SLOTS`` is 4 there. A value of 2 or 3 may be set once synthesis
+has given the area, which reduces the number of memories in a way.
+
+The modes are ``func`` and ``shift``. The supply nets are ``VDD``, ``VSS`` and
+the sensor supply ``VDD_SENS``.
+
+Lookup
+------
+
+Probes
+~~~~~~
+
+Each accepted request makes an (S,G) probe and, one cycle later, a (\*,G)
+probe. The two probes follow each other through the key buses, the ways and the
+way merge. At the full request rate each way therefore reads a bucket in each
+cycle. The trie is read once per request, alongside the (S,G) probe, because
+both probes have the same VRF and group.
+
+Ways
+~~~~
+
+A way hashes the probe with the CRC-8 polynomial that its ``way_id`` selects,
+and reads the bucket named by the hash from all its memories at once. The four
+polynomials differ, and keys that share a bucket in one way are spread over
+several buckets in the others. Each slot of the bucket is compared with the
+probe in all key bits, and the parity of each slot is checked whether the slot
+is valid or not. The polynomials, the slot layout and the rules for a hit are
+given in *Interface*, section Ways.
+
+Slot parity is kept per group of 32 bits, with the parity bit in bit 31 of its
+group. A memory row holds 128 bits, a multiple of 32, and each group therefore
+lies in one row. A row write always leaves whole groups. Groups of 40 bits would
+not fit the rows, because 128 is not a multiple of 40. Software changes a slot
+one row at a time, and a group split over two rows would be torn between those
+writes. Each lookup of the bucket would then report a parity error, even when it
+hits a healthy slot.
+
+Trie
+~~~~
+
+The trie walks six levels over the VRF and the leading 32 bits of the group in
+its address family. For an IPv4-mapped group these are the low 32 bits, because
+the mapped prefix would otherwise give all IPv4 groups the same index. Each row
+carries a tag that names its owner, which is the row index of the owning row at
+the level above (the VRF at level 0). Each level adds the stride to a child
+base modulo 256, and children of different rows can reach the same row index.
+The tag makes a row reached from the wrong owner a miss, which is the trie
+counterpart of confirming a hashed hit against its key. A tag mismatch, a
+parity error or a row without a child ends the walk, and no deeper row can
+answer after a rejected one. The deepest matching row with a valid result gives
+the group-range result. Strides, row fields and the walk are given in
+*Interface*, section Trie.
+
+Merge and reverse path
+~~~~~~~~~~~~~~~~~~~~~~
+
+The way merge keeps, for each probe, the hit of the lowest ``way_id``. The
+priority merge then takes the (S,G) hit, else the (\*,G) hit, else the group
+range, else a miss. The top bits of the chosen result select the reverse-path
+check, which may read one bit of the bitmap memory. The encodings are given in
+*Interface*, section Priority and reverse path.
+
+Pipeline
+--------
+
+Edge 1 is the ``clk`` edge that captures a request. The table follows the (S,G)
+probe of one request. Its (\*,G) probe passes each way stage and each way-merge
+stage one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Spine
+     - Inner way
+     - Outer way
+   * - 1
+     - request register, too-early check
+     -
+     -
+   * - 2
+     - key registers at the west and east spine edges, trie level 0 address
+     -
+     -
+   * - 3
+     - trie level 1 address
+     - key register (K)
+     -
+   * - 4
+     - trie level 2 address
+     - memory address (K + 1)
+     - key register (K)
+   * - 5
+     - trie level 3 address
+     - bucket registers (K + 2)
+     - memory address
+   * - 6
+     - trie level 4 address
+     - result register (K + 3)
+     - bucket registers
+   * - 7
+     - inner results in the port registers, trie level 5 address
+     -
+     - result register
+   * - 8
+     - inner pair merged, trie result register
+     - outer result in the pass-through register
+     -
+   * - 9
+     - inner pair delayed, outer results in the port registers
+     -
+     -
+   * - 10
+     - (S,G) way merge register, trie result held for the priority merge
+     -
+     -
+   * - 11
+     - (\*,G) way merge register
+     -
+     -
+   * - 12
+     - priority register, bitmap address
+     -
+     -
+   * - 13
+     - result register, reverse-path bit, drives ``res_``
+     -
+     -
+
+The key bus passes through the inner way. The outer way sees a probe one edge
+after the inner way, and its result returns through the pass-through register
+of the inner way. The outer results reach the spine at edge 9, two edges after
+the inner results, and the merged inner pair is delayed two edges to meet them.
+The trie result is held in a second register, loaded at edge 10, until the
+priority merge takes it at edge 12. The next request loads that register at
+edge 12, and a request cannot meet the trie result of its neighbour. The tag
+and both interfaces of the request travel beside the pipeline in a shift
+register from edge 2 to edge 12.
+
+The latency is 13 cycles against the 14 that the parser schedule allows, which
+leaves one cycle spare. The round trip to an outer way takes seven of the 13
+edges (2 to 9).
+
+Inside a way the probe is registered at the near pins at edge K, hashed and
+presented to the memories at K + 1, read into bucket registers beside the
+memories at K + 2, and compared and selected into the result register at K + 3.
+The bucket registers are compared with a copy of the key delayed by two edges,
+held in the channel beside them.
+
+Table updates
+-------------
+
+Software stages a row and writes ``COMMAND`` (*Interface*, section Commands).
+The update unit carries the command into the core domain, where it is issued as
+follows:
+
+* A way write is put into the key register on the side of the named way, in
+  the first cycle in which no probe is due. It travels the key bus like a probe
+  and is written at K + 1 by the way whose ``way_id`` matches. Requests two
+  cycles apart leave no such cycle. The write then waits for a gap in the
+  requests, and ``WAIT_COUNT`` shows how long it waited.
+* A trie write is issued to its level in the first cycle in which that memory
+  is not read by a lookup. At the full rate each trie memory is read in every
+  second cycle, and the write waits one cycle at most.
+* A bitmap write is issued in the first cycle in which the bitmap is not read.
+
+Trie and bitmap rows take their data from the staging row directly, because a
+bitmap row with its address does not fit on the key bus. Each write enters the
+memory at the stage where a lookup reads it. A lookup accepted before the write
+reads the old row, and one accepted after it reads the new row.
+
+After a core reset each memory is written with zero rows, one row a cycle. Each
+way clears its own memories and the spine clears the trie and the bitmap. A
+zero row has even parity in all its groups and no valid bit, and the cleared
+tables give misses without errors. Requests accepted during the clear are
+forced to misses.
+
+The ``cleared`` bit of ``STATUS`` is set by each core reset, and commands are
+refused until software clears it. A slot whose first rows were written before a
+core reset and whose valid row lands after it would otherwise be valid with a
+wrong key or bad parity, unknown to software. An APB reset also sets the bit,
+because the APB domain cannot tell whether the core was reset while the APB
+domain was itself in reset.
+
+Clocks and resets
+-----------------
+
+The three clocks ``clk``, ``pclk`` and ``sens_clk`` are asynchronous to one
+another. All flip-flops are scan flip-flops with a synchronous reset, because
+the ASAP7 scan flip-flops have no asynchronous reset.
+
+``rst_n`` passes a two-stage synchronizer and one register of the reset tree,
+which has one copy for the spine and one for each key bus. The ways receive the
+reset on the key bus as ``near_key_rst_n``. Each way registers it with the key
+and forwards the register on ``far_key_rst_n``. The outer way thus leaves reset
+one edge after the inner way, as its probes arrive one edge later, and no
+separate reset net crosses the inner way. The cycle counts at both edges of
+``rst_n`` are given in *Interface*, section Core reset.
+
+``presetn`` is synchronous to ``pclk``, as APB requires of its requester, and
+resets the APB domain directly. It resets the sensor domain through a request
+that is held in the ``pclk`` domain until the sensor domain acknowledges it. A
+``presetn`` of one ``pclk`` cycle therefore still reaches the sensor domain.
+The request takes up to three ``sens_clk`` cycles to arrive and the
+acknowledge up to four ``pclk`` cycles to return and drop the request, and the
+same again on release. ``sensor ready`` therefore returns within about 200 ns
+(20 ``pclk`` cycles) after ``presetn`` rises, and sensor control writes are
+refused until then.
+
+After an APB reset ``busy`` stays set until synchronizers refilled after the
+reset show that the core holds no command and that its acknowledge is low. A
+command that the core accepted before the reset completes, and the acknowledge
+of that command cannot be taken for a later one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - The spine core logic and all ways reset, in-flight requests are
+       discarded, the counters clear and all memories are cleared. A command
+       held by the core is dropped. The APB domain sees the core leave the
+       ready state, abandons a command in flight and sets ``cleared``. APB
+       registers, the staging row and the sensor domain are untouched.
+   * - ``presetn``
+     - The APB registers take their reset values, except ``COMMAND`` and the
+       staging row. A command held by the core completes. The sensor domain is
+       reset. Lookups, the tables and the core counters are untouched.
+
+The sensor domain has no reset of its own. Port behaviour in each case is given
+in *Interface*, section Resets.
+
+Clock domain crossings
+----------------------
+
+Each crossing passes single control levels through ``mfib_sync`` and carries
+data only on buses that are held still while their request synchronizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - command and staging row
+     - ``pclk`` to ``clk``
+     - Four-phase handshake. ``COMMAND`` and the staging row are not reset and
+       cannot change while ``busy`` is set. The core copies them at the rising
+       edge of the synchronized request. That synchronizer resets high, and a
+       request standing across a core reset is not taken as new.
+   * - core state for the APB side
+     - ``clk`` to ``pclk``
+     - The acknowledge, command-pending and core-ready levels, each through
+       ``mfib_sync``.
+   * - counters
+     - ``clk`` to ``pclk``
+     - Four-phase snapshot loop. The core loads a holding register and raises
+       its request, and the APB side copies the holding register when the
+       request arrives.
+   * - sensor control
+     - ``pclk`` to ``sens_clk``
+     - Four-phase handshake on ``SENSOR_CTRL``.
+   * - sensor codes
+     - ``sens_clk`` to ``pclk``
+     - Codes captured on ``done``, then a four-phase handshake.
+   * - sensor domain reset
+     - ``pclk`` to ``sens_clk``
+     - Request held until acknowledged.
+   * - ``rst_n``
+     - asynchronous to ``clk``
+     - Two-stage synchronizer.
+
+A snapshot loop takes up to about nine ``pclk`` cycles, and a value is up to
+four ``pclk`` cycles old when it is copied. A counter read therefore returns a
+value at most about 13 ``pclk`` cycles old, inside the bound given in
+*Interface*, section Registers. After a core reset the loop restarts only after 63 ``clk``
+cycles, which is longer than the three ``pclk`` cycles that the APB side may
+still take to copy on the old request.
+
+In the constraints each path across a handshake is bounded to one cycle of the
+faster clock of the pair (1 ns between ``clk`` and ``pclk``, 10 ns between
+``pclk`` and ``sens_clk``). This is shorter than the two receiving cycles that
+a synchronizer takes. Hold is not checked across.
+
+Floorplan
+---------
+
+Die
+~~~
+
+The die is a 5:1 rectangle with its long axis east to west, between the
+ingress pipeline to the north and the replication engine to the south. From west
+to east it holds ``u_way0``, ``u_way1``, the spine, ``u_way2`` and ``u_way3``,
+with 10 um channels between them and a 5 um margin inside the die edge. The way
+is drawn with its near edge on the west. The near edge of each way faces toward
+the spine, which puts the east pair as drawn and mirrors the west pair.
+
+The way sets the height. Two rows of memories 84.0 um high and a 30 um band
+give a core of 198.0 um, rounded up to 734 rows of 0.27 um (198.18 um). One row
+of margin above and below makes the way 198.72 um high. The die is then
+198.72 + 2 x 5 = 208.72 um high and 5 x 208.72 = 1,043.6 um long.
+
+Way
+~~~
+
+The way is sized at 54% utilization, counted as standard cells, taps and macros
+over the core. Its ten memories cover 10 x 16.72 x 84.0 = 14,044.8 um2, and its
+width is
+
+  W = (14,044.8 um2 + cell area) / (0.54 x 198.18 um)
+
+which is 141 um for 1,000 um2 of cells and 169 um for 4,000 um2. The floorplan
+computes W from the synthesized cell area. Taps, and the cells that the clock
+tree and repair add later, raise the figure after placement. The spine takes
+the rest of the length, 1,043.6 - 2 x 5 - 4 x 10 - 4W, which is 431 um at
+W = 141 um and 319 um at W = 169 um. The spine holds seven memories of
+5,769 um2 in all and about 11,000 cells, and has spare area.
+
+The memories stand in two rows of five columns. Memory ``m`` is in column
+``m`` div 2, in the north row for even ``m``. All pins of a memory are on one
+vertical edge on M4, with the read pins in the lower part of that edge. The
+north row is upright and the south row is flipped, and both rows read toward
+the band between them. Column 0 alone faces a channel along the near edge.
+Columns 1 and 2, and columns 3 and 4, face each other across two wider
+channels, which serve twice the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Memories
+     - Key bits held
+   * - near edge
+     - 0, 1
+     - 247
+   * - first shared
+     - 2 to 5
+     - 265
+   * - second shared
+     - 6 to 9
+     - 265
+
+Each channel holds the bucket registers of its memories, their compares and
+parity trees, and both delayed copies of the key bits that its memories hold.
+The copies are taken from the forward key where it passes the channel. Only
+per-group match and parity bits, valid bits and result fields travel from the
+channels to the band.
+
+M1 to M4 are blocked over the memories, and below M5 the band is the only path
+across the way. It runs east to west and holds the key register at the near
+edge, the hash and address drivers, the slot select and result register, the
+key forward to the far edge and the result pass-through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets crossing the band at its busiest point
+     - Count
+   * - forward key with its reset, valid and write bits
+     - 268
+   * - match and parity per group, valid bits, result fields
+     - 212
+   * - memory write data
+     - 128
+   * - result pass-through
+     - 34
+   * - memory address and enables, about
+     - 30
+   * - total
+     - 672
+
+A 30 um band offers 30 / 0.036 = 833 M2 tracks and 30 / 0.048 = 625 M4 tracks,
+1,458 in all. The band nets take 46% of them, or 65% when only half of M2 is
+counted as free of cell pins.
+
+All edge pins stand in the band, alternating between M2 and M4. The near edge
+carries 350 pins (the key bus, both result outputs, clock, ``way_id`` and scan)
+and the far edge 302 (the forwarded key bus and the outer result input). Each
+far pin takes the height and layer of its near partner, and the far pins of an
+inner way face the near pins of the outer way straight across the channel. The
+29 um available hold 350 pin sites, one every 83 nm, which is one pin every
+166 nm on each layer (about 4.6 M2 or 3.5 M4 tracks). The clock and scan pins
+sit in the middle of the key bus, near the middle of the band.
+
+Spine
+~~~~~
+
+The request pins and the request register are at the north edge centre, with the
+six trie memories in a row along the north edge beside them, in level order. The
+sensor is at the spine centre, which is also the die centre. The key buses run
+from the north centre to the key registers at the west and east spine edges,
+north of the sensor. The return buses run from the spine edges to the merge,
+south of it. The way merge, the bitmap memory and the result register are at the
+south edge centre beside the result pins. The update unit and the APB registers
+are on the west side of the spine.
+
+The sensor has a placement blockage 4 um wide around it and routing blockages on
+M1 to M5 over it. A bus that must cross it uses M6 or M7.
+
+Top-level pins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - north, centre
+     - ``req_``, ``clk``, ``rst_n``, ``sens_clk``, ``scan_en``
+     - M5 and M7, alternating
+   * - north, above each way
+     - the five ``scan_in`` and ``scan_out`` bits of that way
+     - M5 and M7, alternating
+   * - north, beside the request pins
+     - the eight ``scan_in`` and ``scan_out`` bits of the spine
+     - M5 and M7, alternating
+   * - south, centre
+     - ``res_``
+     - M5 and M7, alternating
+   * - west
+     - ``apb_``, ``pclk``, ``presetn``
+     - M4 and M6, alternating
+
+The APB nets reach the update unit over the west ways on M6, with repeaters in
+the channels. A way routes only up to M5, and top-level nets cross it on M6
+(east to west) and M7 (north to south).
+
+Clock tree
+----------
+
+``clk`` enters at the north edge centre. The top-level tree drives the spine
+registers and the clock pins of the ways, which stand on their near edges in
+the middle of the band. The clock pin of an outer way is reached over the inner
+way on M6 without a buffer. The tree is balanced to the registers inside the
+ways, with the insertion delay of the way taken from its timing view.
+
+A way output must be valid 0.40 ns after the clock at its pin, and a way input
+is budgeted at 0.45 ns. The 50 ps between them covers the 10 um channel wire
+(about 5 ps) and the difference in clock arrival at the two ways. The clock
+pins of neighbouring ways must therefore arrive within 45 ps of each other.
+
+``pclk`` enters on the west edge with the APB pins and is buffered in the
+channels on its way to the update unit. ``sens_clk`` enters at the north edge
+and drives the sensor and its interface registers at the spine centre.
+
+Clock gates are ``ICGx1`` cells behind ``mfib_clock_gate``. They gate register
+groups that load only on some cycles, such as the request register, the key and
+bucket registers, the trie stages, the merge registers and the staging row.
+
+Power
+-----
+
+A way routes signals on M1 to M5. Its grid has M1 rails on the cell rows and M5
+straps 0.12 um wide that alternate between ``VDD`` and ``VSS`` every 2.7 um. The
+straps cross the memories, whose M4 supply stripes run across the full width of
+each macro, and they are also the supply pins of the way.
+
+The top routes signals on M1 to M7, and M8 and M9 carry only power. ``VDD`` and
+``VSS`` bumps stand on a 50 um grid for each rail, with the ``VSS`` grid offset
+by 25 um in x. Each bump is entered into the IR analysis as the feed points
+under its 16 um pad. M9 straps run north to south under each bump column, and
+M8 straps run east to west every 25 um, alternating between the rails. Via
+stacks take the mesh down to the M5 straps of the ways and to the grid of the
+spine. The bump positions are given in *Integration notes*, section Bumps.
+
+The static IR budget is 2% per core rail (14 mV at 0.7 V). Drops at the two
+levels add, and the budget is split as 0.5% (3.5 mV) in the way and 1.5%
+(10.5 mV) at the top. The way gets the smaller share because each strap is fed
+from above by via stacks, and current in the way travels only along a strap and
+a short stretch of rail. The top carries all current laterally from the bumps.
+If the top misses its share, the bump pitch over the ways is reduced to 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load, as estimated
+     - Each
+     - Total
+   * - 256x128 memory, 40
+     - 3 mW
+     - 120 mW
+   * - 256x64 memory, 6
+     - 1.5 mW
+     - 9 mW
+   * - 64x256 memory, 1
+     - 1.5 mW
+     - 1.5 mW
+   * - sensor, on ``VDD_SENS``
+     - 0.5 mW
+     - 0.5 mW
+
+The memory loads draw 130.5 mW / 0.7 V = 186 mA from ``VDD``. The cell power
+comes from the activity of the sustained workload run.
+
+``VDD_SENS`` is a separate net at core voltage from two dedicated bumps beside
+the sensor to its M5 supply pins, and it touches no other instance. The ``VDD``
+strap under the same bump column is cut around it. At 0.5 mW the sensor draws
+0.71 mA, and the 1% limit (7 mV) allows 9.8 ohm from the bumps to the pins.
+
+Scan
+----
+
+All flip-flops are on scan chains. No chain mixes clock domains or holds more
+than 700 flip-flops. The top has 28 chains, with their ports listed in
+*Interface*, section Scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Chains
+     - Flip-flops, estimated
+     - Per chain
+   * - each way, ``clk``
+     - 5
+     - 3,200
+     - 640
+   * - spine, ``clk``
+     - 6
+     - 2,300
+     - 385
+   * - APB, ``pclk``
+     - 1
+     - 370
+     - 370
+   * - sensor, ``sens_clk``
+     - 1
+     - 35
+     - 35
+
+A way holds the key register (268), two delayed copies of the channel key bits
+(2 x 777), the bucket registers (1,280) and about 80 control and result
+flip-flops. It declares its five chains as ports, and the chains are stitched
+after placement. Shift runs at 100 MHz on all three clocks, and loading the
+longest chain takes 6.4 us. Clock gates pass the clock in shift because their
+test enable is ``scan_en``.
+
+Timing
+------
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - ``req_`` inputs
+     - 450 ps after the clock, ``req_rpf_iif`` 550 ps
+   * - ``res_`` outputs
+     - 400 ps before the next clock
+   * - ``apb_`` inputs and outputs, ``presetn``
+     - 4 ns
+   * - way inputs at the pin
+     - valid 0.45 ns after the clock
+   * - way outputs at the pin
+     - valid 0.40 ns after the clock
+   * - sensor outputs
+     - 2.0 ns after ``sens_clk``
+   * - sensor inputs
+     - 1.5 ns setup, 0.5 ns hold
+   * - clock uncertainty
+     - 30 ps setup, 8 ps hold
+   * - on-chip variation
+     - 5% early and late on cells and nets
+   * - memory delays
+     - a further 10% either way, because the kit gives only a typical view
+   * - SLVT cells
+     - at most 28%
+   * - scan ports in shift
+     - 4 ns on each side of the 10 ns cycle
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, in both modes.
+``way_id`` is a tie-off that does not change while the way runs, and its paths
+get two cycles. ``rst_n`` is bounded to one core cycle up to its synchronizer
+and has no hold check. The sensor inputs are launched by ``sens_clk`` registers,
+and their 0.5 ns hold is met with delay cells from the hold repair.
+
+Memory read paths
+~~~~~~~~~~~~~~~~~
+
+The table budgets each path through a memory in one 1,000 ps cycle at SS. The
+memory figures are estimates, because the kit gives only a typical view. Its
+clock-to-output of 218 ps and setup of 50 ps are raised by 10%, to 240 ps and
+55 ps. Cell figures are taken from the SS libraries at light load. An LVT
+flip-flop has 54 ps from clock to output and 38 ps of setup, an XOR2 level takes
+60 ps in LVT and 47 ps in SLVT, and other two-input levels take about 40 ps.
+Each path also carries 5% for variation on its data path and 30 ps of
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget (ps)
+     - Margin (ps)
+   * - way address, from the key register through the hash to the memory
+       address
+     - 54 register + 70 key fanout + 376 hash (8 SLVT XOR2) + 80 ``way_id``
+       select + 80 address source select + 150 drive to ten memories + 41
+       variation + 55 setup + 30 uncertainty = 936
+     - 64
+   * - way read, from the memory to the bucket register
+     - 240 memory + 20 wire + 13 variation + 38 setup + 30 uncertainty = 341
+     - 659
+   * - way compare, from the bucket register to the result register
+     - 54 register + 300 group parity (5 XOR2) + 120 wire to the band + 280
+       slot select (7 levels) + 38 variation + 38 setup + 30 uncertainty = 860
+     - 140
+   * - trie step, from a memory to the next level address
+     - 240 memory + 200 add of base and stride + 40 address select + 30 wire +
+       26 variation + 55 setup + 30 uncertainty = 621
+     - 379
+   * - trie check, from a memory to the stage register
+     - 240 memory + 360 row parity (6 XOR2) + 120 tag and result select + 36
+       variation + 38 setup + 30 uncertainty = 824
+     - 176
+   * - bitmap, from the memory to the result register
+     - 240 memory + 360 bit select (8 levels) + 40 final select + 20 wire + 33
+       variation + 38 setup + 30 uncertainty = 761
+     - 239
+
+The way address path is the critical path of the design. With LVT XOR2 cells
+the hash takes 480 ps and the path misses by 45 ps, and the hash trees must
+therefore be built from SLVT cells. They hold about 4,000 cells in each way,
+about 16% of the cells of the design, which stays under the SLVT limit. No path
+is deeper than 15 gate levels, inside the plan of about 20 levels a cycle.
+
+Status
+------
+
+The figures in this manual are derived by hand from the plan, the kit views and
+the estimates above. These runs are planned and have not been done.
+
+* The global route of the way at its first placement, with its congestion map.
+* The utilization script after the first placement.
+* Signoff IR at the top.
+* A timing run that confirms the memory read paths.
