@@ -1,0 +1,24 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# place and route, with OpenROAD's command line and Tcl
+PNR := laypnr
+PNR_EXE := $(shell command -v $(PNR))
+PNR_FLAGS := -no_init -no_splash -threads 8 -exit
+
+# simulation, four-state, and two-state through Verilator
+SIM := poppy sim
+SIM_FLAGS := --threads 4
+VERILATE := poppy verilate
+
+# equivalence, from a job file
+EQUIV := eqcheck
+EQUIV_FLAGS := --config
+EQUIV_REFERENCE := gatesyn ref
+
+# make build/synth/LEVEL/synth.v synthesizes mfib_way or mfib (ways as black boxes) at SS
+build/synth/%/synth.v: $(SYNTH_SCRIPT) constraints/%_io.sdc constraints/%_func.sdc $(wildcard rtl/*.sv) views/tvsense_ss.lib views/tvsense.lef
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	TMPDIR=/tmp $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) $* $(@D) > $(@D)/synth.log 2>&1
