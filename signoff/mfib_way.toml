@@ -1,0 +1,51 @@
+include = "signoff/mfib_way.limits.toml"
+design = "designs/mfib_way.json"
+
+[files]
+synth = "build/synth/mfib_way/synth.v"
+def = "build/mfib_way/final.def"
+gds = "build/mfib_way/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfib_way_io.sdc", "constraints/mfib_way_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfib_way_io.sdc", "constraints/mfib_way_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+# near and far budgets of the architecture's Budgets table
+[[timing.port]]
+name = "near_key_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "far_res_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "far_key_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "near_res_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL leaves the scan ports unconnected"
+
+[[crossing]]
+scheme = "static"
+from = ["way_id"]
+reason = "a tie-off at the top that never changes"
