@@ -41,6 +41,10 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
+# rst_n is referred to the core clock at zero so that its synchronizer's
+# first stage is a constrained endpoint; the bound below is what limits it
+set_input_delay -clock clk 0 [get_ports rst_n]
+
 # rst_n is asynchronous and lands on a two-stage synchronizer, so only its
 # wire is bounded, to one core cycle
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

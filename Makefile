@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES ?= 8
+export TMPDIR := /tmp
+
+WAY_NETLIST ?= build/synth/mfib_way/synth.v
+TOP_NETLIST ?= build/synth/mfib/synth.v
+WAY_SDC ?= constraints/mfib_way_func.sdc constraints/mfib_way_io.sdc
+TOP_SDC ?= constraints/mfib_func.sdc constraints/mfib_io.sdc
+SENSOR_LEF ?= views/tvsense.lef
+SENSOR_LIB ?= views/tvsense_ss.lib
+
+way := build/mfib_way
+top := build/mfib
+corners := ss tt ff
+way_views := $(way)/views/mfib_way.lef $(foreach corner,$(corners),$(way)/views/mfib_way_$(corner).lib)
+
+.PHONY: all place way-place top-place way-views FORCE
+.PHONY: check-floorplan check-way-floorplan check-top-floorplan test-check-floorplan
+
+all: place check-floorplan
+
+place: way-place way-views top-place
+way-place: $(way)/3_place.odb
+top-place: $(top)/3_place.odb
+way-views: $(way_views)
+
+# stage sums
+# Each stage keeps a sum of its inputs, the router's version and the kit's
+# path beside its output. The sum file is rewritten only when the sum
+# changes, so a stage is redone when an input changes in content, and not
+# when it is merely touched or rebuilt the same.
+%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version; echo '$(PLATFORM_DIR) $(NUM_CORES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+way_env = RESULTS_DIR=$(way) REPORTS_DIR=$(way)/reports \
+  SYNTH_NETLIST_FILES=$(WAY_NETLIST) SDC_FILE="$(WAY_SDC)"
+top_env = RESULTS_DIR=$(top) REPORTS_DIR=$(top)/reports \
+  SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE="$(TOP_SDC)" \
+  ADDITIONAL_LEFS="$(way)/views/mfib_way.lef $(SENSOR_LEF)" \
+  ADDITIONAL_LIBS="$(way)/views/mfib_way_ss.lib $(SENSOR_LIB)"
+
+# $(call layout,ENVIRONMENT,SCRIPT,LOG)
+layout = mkdir -p $(dir $(3)) && env $(1) $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(3)
+
+# way partition
+way_common := flow/common.tcl flow/mfib_way/setup.tcl $(WAY_SDC)
+
+$(way)/1_floorplan.sum: $(way_common) flow/scan_swap.tcl flow/mfib_way/floorplan.tcl $(WAY_NETLIST)
+$(way)/1_floorplan.odb: $(way)/1_floorplan.sum
+	$(call layout,$(way_env),flow/mfib_way/floorplan.tcl,$(way)/logs/1_floorplan.log)
+
+$(way)/2_pdn.sum: $(way_common) flow/mfib_way/pdn.tcl $(way)/1_floorplan.odb
+$(way)/2_pdn.odb: $(way)/2_pdn.sum
+	$(call layout,$(way_env),flow/mfib_way/pdn.tcl,$(way)/logs/2_pdn.log)
+
+$(way)/3_place.sum: $(way_common) flow/checks.tcl flow/place_report.tcl flow/mfib_way/place.tcl \
+  $(way)/2_pdn.odb
+$(way)/3_place.odb: $(way)/3_place.sum
+	$(call layout,$(way_env),flow/mfib_way/place.tcl,$(way)/logs/3_place.log)
+
+# views of the placed way for the top
+$(way)/views/mfib_way.sum: $(way_common) flow/mfib_way/abstract.tcl $(way)/3_place.odb
+$(way)/views/mfib_way.lef: $(way)/views/mfib_way.sum
+	$(call layout,$(way_env),flow/mfib_way/abstract.tcl,$(way)/logs/abstract.log)
+
+$(foreach corner,$(corners),$(way)/views/mfib_way_$(corner).sum): $(way_common) \
+  flow/mfib_way/timing_model.tcl $(way)/3_place.odb
+$(way)/views/mfib_way_%.lib: $(way)/views/mfib_way_%.sum
+	$(call layout,$(way_env) CORNER=$*,flow/mfib_way/timing_model.tcl,$(way)/logs/timing_model_$*.log)
+
+# top
+top_common := flow/common.tcl flow/mfib/setup.tcl $(TOP_SDC) $(way_views) $(SENSOR_LEF) $(SENSOR_LIB)
+
+$(top)/1_floorplan.sum: $(top_common) flow/scan_swap.tcl flow/mfib/floorplan.tcl $(TOP_NETLIST)
+$(top)/1_floorplan.odb: $(top)/1_floorplan.sum
+	$(call layout,$(top_env),flow/mfib/floorplan.tcl,$(top)/logs/1_floorplan.log)
+
+$(top)/2_pdn.sum: $(top_common) flow/mfib/pdn.tcl $(top)/1_floorplan.odb
+$(top)/2_pdn.odb: $(top)/2_pdn.sum
+	$(call layout,$(top_env),flow/mfib/pdn.tcl,$(top)/logs/2_pdn.log)
+
+$(top)/3_place.sum: $(top_common) flow/checks.tcl flow/place_report.tcl flow/mfib/place.tcl \
+  $(top)/2_pdn.odb
+$(top)/3_place.odb: $(top)/3_place.sum
+	$(call layout,$(top_env),flow/mfib/place.tcl,$(top)/logs/3_place.log)
+
+# floorplan and scan targets
+check-floorplan: check-way-floorplan check-top-floorplan
+
+check-way-floorplan: $(way)/3_place.odb
+	$(call layout,$(way_env) LEVEL=mfib_way DEF_FILE=$(way)/3_place.def,scripts/check_floorplan.tcl,$(way)/logs/check_floorplan.log)
+
+check-top-floorplan: $(top)/3_place.odb
+	$(call layout,$(top_env) LEVEL=mfib DEF_FILE=$(top)/3_place.def,scripts/check_floorplan.tcl,$(top)/logs/check_floorplan.log)
+
+# the check must refuse a way with known faults, and say which
+bad_floorplan_log := $(way)/logs/check_floorplan_bad.log
+test-check-floorplan:
+	if $(call layout,$(way_env) LEVEL=mfib_way DEF_FILE=tests/cases/mfib_way_bad_floorplan.def,scripts/check_floorplan.tcl,$(bad_floorplan_log)); then \
+	  echo "check_floorplan passed a floorplan with known faults"; exit 1; \
+	fi
+	grep -q 'mfib_way misses [0-9]* targets' $(bad_floorplan_log)
