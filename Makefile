@@ -112,3 +112,6 @@ test-check-floorplan:
 	  echo "check_floorplan passed a floorplan with known faults"; exit 1; \
 	fi
 	grep -q 'mfib_way misses [0-9]* targets' $(bad_floorplan_log)
+
+# scan and simulation checks
+include tests/tests.mk

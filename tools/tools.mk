@@ -12,6 +12,10 @@ SIM := poppy sim
 SIM_FLAGS := --threads 4
 VERILATE := poppy verilate
 
+# $(call netlist_sim,TOP,FILE_LIST,PLUSARGS) runs a gate netlist from X,
+# with the cells' timing checks and path delays left out
+netlist_sim = $(SIM) $(SIM_FLAGS) -nospecify --timescale 1ns/1ps --top $(1) -f $(2) $(3)
+
 # equivalence, from a job file
 EQUIV := eqcheck
 EQUIV_FLAGS := --config
@@ -22,3 +26,5 @@ build/synth/%/synth.v: $(SYNTH_SCRIPT) constraints/%_io.sdc constraints/%_func.s
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	TMPDIR=/tmp $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) $* $(@D) > $(@D)/synth.log 2>&1
+
+include tools/equiv.mk
