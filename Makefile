@@ -65,7 +65,7 @@ $(way)/2_pdn.sum: $(way_common) flow/mfib_way/pdn.tcl $(way)/1_floorplan.odb
 $(way)/2_pdn.odb: $(way)/2_pdn.sum
 	$(call layout,$(way_env),flow/mfib_way/pdn.tcl,$(way)/logs/2_pdn.log)
 
-$(way)/3_place.sum: $(way_common) flow/checks.tcl flow/place_report.tcl flow/mfib_way/place.tcl \
+$(way)/3_place.sum: $(way_common) flow/checks.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/mfib_way/place.tcl \
   $(way)/2_pdn.odb
 $(way)/3_place.odb: $(way)/3_place.sum
 	$(call layout,$(way_env),flow/mfib_way/place.tcl,$(way)/logs/3_place.log)
@@ -91,7 +91,7 @@ $(top)/2_pdn.sum: $(top_common) flow/mfib/pdn.tcl $(top)/1_floorplan.odb
 $(top)/2_pdn.odb: $(top)/2_pdn.sum
 	$(call layout,$(top_env),flow/mfib/pdn.tcl,$(top)/logs/2_pdn.log)
 
-$(top)/3_place.sum: $(top_common) flow/checks.tcl flow/place_report.tcl flow/mfib/place.tcl \
+$(top)/3_place.sum: $(top_common) flow/checks.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/mfib/place.tcl \
   $(top)/2_pdn.odb
 $(top)/3_place.odb: $(top)/3_place.sum
 	$(call layout,$(top_env),flow/mfib/place.tcl,$(top)/logs/3_place.log)
@@ -112,6 +112,19 @@ test-check-floorplan:
 	  echo "check_floorplan passed a floorplan with known faults"; exit 1; \
 	fi
 	grep -q 'mfib_way misses [0-9]* targets' $(bad_floorplan_log)
+
+# early sign-off of the constraints and taps on the placed layouts, the top
+# with the timing views of the placed way
+.PHONY: early early-way early-top
+
+early: early-way early-top
+
+early-way: $(way)/3_place.odb
+	signoff run signoff/mfib_way.toml --early $(way)/3_place.def --out build/signoff/mfib_way.early
+
+early-top: $(top)/3_place.odb $(way_views)
+	signoff run signoff/mfib.toml --early $(top)/3_place.def --out build/signoff/mfib.early \
+	  -D way_views=$(way)/views
 
 # scan and simulation checks
 include tests/tests.mk

@@ -156,6 +156,145 @@ foreach inst $cells {
 result "scan flip-flops" [expr {[llength $plain] == 0}] "$scan_count scan, [llength $plain] plain [lrange $plain 0 2]"
 result "scan enable" [expr {[llength $loose] == 0}] "[llength $loose] enables off scan_en [lrange $loose 0 2]"
 
+# scan chains
+# Each chain is traced back from its scan_out port, through buffers, scan
+# flip-flops (QN back to SI) and at the top a way's own chain, to a scan_in
+# port. Bits 5w to 5w + 4 of the top are way w's chains.
+if {$level eq "mfib_way"} {
+  set planned_chains {0 clk 1 clk 2 clk 3 clk 4 clk}
+} else {
+  set planned_chains {}
+  for {set bit 0} {$bit < 20} {incr bit} {
+    dict set planned_chains $bit "u_way[expr {$bit / 5}] [expr {$bit % 5}]"
+  }
+  lappend planned_chains 20 clk 21 clk 22 clk 23 clk 24 clk 25 clk 26 pclk 27 sens_clk
+}
+set max_chain_length 700
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hops 0} {$net ne "NULL" && $hops < 50} {incr hops} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return unknown
+}
+
+# returns the scan_in port reached (or the fault met), the flip-flops from
+# scan_in to scan_out, and the way chains passed
+proc trace_chain {bit} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$bit\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return [list "no scan_out\[$bit\]" {} {}]
+  }
+  set net [$bterm getNet]
+  set flops {}
+  set seen {}
+  set ways {}
+  while {1} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [list [$port getName] [lreverse $flops] $ways]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list "undriven net [$net getName]" [lreverse $flops] $ways]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set input A
+    } elseif {[string match SDF* $master] && $pin eq "QN"} {
+      if {[dict exists $seen $inst]} {
+        return [list "a loop at [$inst getName]" [lreverse $flops] $ways]
+      }
+      dict set seen $inst 1
+      lappend flops $inst
+      set input SI
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_out\[([0-9]+)\]$} $pin -> way_bit]} {
+      lappend ways "[$inst getName] $way_bit"
+      set input "scan_in\[$way_bit\]"
+    } else {
+      return [list "[$inst getName] ($master)" [lreverse $flops] $ways]
+    }
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return [list "[$inst getName]/$input open" [lreverse $flops] $ways]
+    }
+  }
+}
+
+set open_chains {}
+set long_chains {}
+set mixed_chains {}
+set first_stage_ends {}
+set longest 0
+set on_chain {}
+dict for {bit planned} $planned_chains {
+  lassign [trace_chain $bit] start flops ways
+  if {$start ne "scan_in\[$bit\]"} {
+    lappend open_chains "$bit from $start"
+  }
+  foreach inst $flops {
+    dict incr on_chain [$inst getName]
+  }
+  set longest [expr {max($longest, [llength $flops])}]
+  if {[llength $flops] > $max_chain_length} {
+    lappend long_chains "$bit [llength $flops]"
+  }
+  set domains [lsort -unique [lmap inst $flops {clock_of $inst}]]
+  if {[string match u_way* $planned]} {
+    set found [expr {[llength $flops] == 0 && $ways eq [list $planned]}]
+  } else {
+    set found [expr {[llength $ways] == 0 && $domains eq [list $planned]}]
+  }
+  if {!$found} {
+    lappend mixed_chains "$bit [expr {[llength $flops] + [llength $ways] ? [concat $domains $ways] : "empty"}], planned $planned"
+  }
+  set last [lindex $flops end]
+  regsub {\$_.*$} [expr {$last eq "" ? "" : [$last getName]}] "" register
+  if {[regexp {(^|\.)u_sync[^.]*\.stage1} $register]} {
+    lappend first_stage_ends "$bit [$last getName]"
+  }
+}
+set scan_flops [lmap inst $cells {expr {[string match SDF* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]
+set missing [lmap name $scan_flops {expr {[dict exists $on_chain $name] ? [continue] : $name}}]
+set repeated [dict keys [dict filter $on_chain script {name count} {expr {$count > 1}}]]
+set scan_ports [llength [ports_like scan_in*]]
+
+result "scan chains" [expr {$scan_ports == [dict size $planned_chains] && [llength $open_chains] == 0}] \
+  "$scan_ports scan_in ports, [dict size $planned_chains] planned, [llength $open_chains] not from their own port [lrange $open_chains 0 2]"
+result "scan chain length" [expr {[llength $long_chains] == 0}] "longest $longest, at most $max_chain_length"
+result "scan chain domains" [expr {[llength $mixed_chains] == 0}] "[llength $mixed_chains] not as planned [lrange $mixed_chains 0 2]"
+result "scan flip-flops on chains" [expr {[llength $missing] == 0 && [llength $repeated] == 0}] \
+  "[llength $missing] off every chain [lrange $missing 0 2], [llength $repeated] on two"
+result "scan chain ends" [expr {[llength $first_stage_ends] == 0}] "[llength $first_stage_ends] end on a synchronizer's first stage $first_stage_ends"
+
 # macros
 # A DEF holds no core outline, so the core is taken as the rows and macros
 # together, which is what the floorplan made it.

@@ -18,24 +18,49 @@ sdc = ["constraints/mfib_way_io.sdc", "constraints/mfib_way_shift.sdc"]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
 
-# near and far budgets of the architecture's Budgets table
+# every port faces the spine or the other way across a channel, driven by a
+# port buffer and loaded by a short wire and a port register
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# near and far budgets of the specification, section Budgets, which shift mode
+# keeps
 [[timing.port]]
 name = "near_key_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "far_res_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "far_key_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "near_res_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.6]
+
+# scan ports, 4 ns on each side of the shift cycle, and scan_out held to
+# the other outputs' budget in functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.6]
 

@@ -1,0 +1,90 @@
+scan_dir := build/scan
+cell_dir := $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: scan-sim scan-way-sim scan-top-sim test-scan-sim
+.PHONY: xprop-sim xprop-way-sim xprop-top-sim test-xprop-sim
+
+# placed netlists
+way_placed := $(scan_dir)/mfib_way/3_place.v
+top_placed := $(scan_dir)/mfib/3_place.v
+way_chains := $(way)/scan_chains.txt
+top_chains := $(top)/scan_chains.txt
+
+$(way_placed): $(way)/3_place.odb flow/write_netlist.tcl
+$(top_placed): $(top)/3_place.odb flow/write_netlist.tcl
+$(way_placed) $(top_placed):
+	mkdir -p $(@D)
+	ODB_FILE=$< NETLIST_FILE=$@ $(PNR) $(PNR_FLAGS) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(way_chains): $(way)/3_place.odb
+$(top_chains): $(top)/3_place.odb
+
+# cell models
+# The kit models its RVT cells only, and the LVT and SLVT cells are the same
+# functions under other names. Each flip-flop output is given 10 ps, so that
+# a flip-flop whose clock passes a gate or buffer of zero delay still takes
+# its neighbour's old value.
+cell_models := $(foreach vt,R L SL,$(scan_dir)/cells/asap7_$(vt).v) $(cell_dir)/empty.v
+
+$(scan_dir)/cells/asap7_%.v: $(wildcard $(cell_dir)/asap7sc7p5t_*_RVT_*.v)
+	mkdir -p $(@D)
+	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e 's/\bbuf (\(QN\?\), \(int_fwire_IQN\?\));/buf #0.01 (\1, \2);/' > $@
+
+way_sources = $(cell_models) model/fakeram_256x128.sv
+top_sources = $(way_sources) model/fakeram_256x64.sv model/fakeram7_64x256.sv model/tvsense.sv
+
+# $(call simulate,FOLDER,NAME,TOP,SOURCES,PLUSARGS) writes the file list and
+# runs it, keeping the log beside it
+simulate = mkdir -p $(1) && printf '%s\n' $(4) > $(1)/$(2).f && \
+  $(call netlist_sim,$(3),$(1)/$(2).f,$(5)) 2>&1 | tee $(1)/$(2).log
+
+# scan shift
+scan-sim: scan-way-sim scan-top-sim
+
+scan-way-sim: $(cell_models) $(way_placed) $(way_chains)
+	$(call simulate,$(scan_dir)/mfib_way,scan_shift,scan_shift_way_tb, \
+	  $(way_sources) $(way_placed) tests/scan_shift_check.sv tests/scan_shift_way_tb.sv, \
+	  +chains=$(way_chains))
+
+scan-top-sim: $(cell_models) $(way_placed) $(top_placed) $(way_chains) $(top_chains)
+	$(call simulate,$(scan_dir)/mfib,scan_shift,scan_shift_top_tb, \
+	  $(top_sources) $(way_placed) $(top_placed) tests/scan_shift_check.sv tests/scan_shift_top_tb.sv, \
+	  +chains=$(top_chains) +way_chains=$(way_chains))
+
+# four-state reset
+xprop-sim: xprop-way-sim xprop-top-sim
+
+xprop-way-sim: $(cell_models) $(way_placed)
+	$(call simulate,$(scan_dir)/mfib_way,xprop,xprop_way_tb, \
+	  $(way_sources) $(way_placed) tests/xprop_way_tb.sv)
+
+xprop-top-sim: $(cell_models) $(way_placed) $(top_placed)
+	$(call simulate,$(scan_dir)/mfib,xprop,xprop_top_tb, \
+	  $(top_sources) $(way_placed) $(top_placed) tests/xprop_top_tb.sv)
+
+# known faults
+# Each test must fail on a copy of the placed way with one fault, and name
+# the chain or the output that it breaks.
+fault_dir := $(scan_dir)/faults
+fault_chain := 2
+
+test-scan-sim: $(cell_models) $(way)/3_place.odb $(way_chains)
+	$(call layout,RESULTS_DIR=$(way) FAULT=chain_link CHAIN=$(fault_chain) \
+	  NETLIST=$(fault_dir)/chain_link.v,scripts/inject_fault.tcl,$(fault_dir)/chain_link_inject.log)
+	if $(call simulate,$(fault_dir),scan_shift,scan_shift_way_tb, \
+	  $(way_sources) $(fault_dir)/chain_link.v tests/scan_shift_check.sv tests/scan_shift_way_tb.sv, \
+	  +chains=$(way_chains)); then \
+	  echo "the shift test passed a way with chain $(fault_chain) cut"; exit 1; \
+	fi
+	grep -q 'mfib_way chain $(fault_chain) of' $(fault_dir)/scan_shift.log
+	grep -q 'mfib_way: 4 passed, 1 failed' $(fault_dir)/scan_shift.log
+
+test-xprop-sim: $(cell_models) $(way)/3_place.odb
+	$(call layout,RESULTS_DIR=$(way) FAULT=output_register PORT=near_res_hit \
+	  NETLIST=$(fault_dir)/output_register.v,scripts/inject_fault.tcl,$(fault_dir)/output_register_inject.log)
+	if $(call simulate,$(fault_dir),xprop,xprop_way_tb, \
+	  $(way_sources) $(fault_dir)/output_register.v tests/xprop_way_tb.sv); then \
+	  echo "the four-state test passed a way whose near_res_hit register never loads"; exit 1; \
+	fi
+	grep -q 'mfib_way near_res_hit unknown' $(fault_dir)/xprop.log

@@ -7,8 +7,12 @@ open_stage 2_pdn
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
-# Legalized at once, so that the checks and the chain stitching that follow
-# see every cell on a row.
+# spine chains
+# The ways' chains pass through the macros' scan pins as the RTL connects
+# them, so only bits 20 to 27 are stitched here.
+set scan_chains {clk {20 21 22 23 24 25} pclk 26 sens_clk 27}
+source $flow_dir/scan_stitch.tcl
+
 detailed_placement
 check_placement
 

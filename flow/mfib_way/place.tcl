@@ -7,8 +7,10 @@ open_stage 2_pdn
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
-# Legalized at once, so that the checks and the chain stitching that follow
-# see every cell on a row.
+# scan chains
+set scan_chains {clk {0 1 2 3 4}}
+source $flow_dir/scan_stitch.tcl
+
 detailed_placement
 check_placement
 
