@@ -75,6 +75,14 @@ read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 # clock tree is charged to the ports
 set_clock_latency 0 [all_clocks]
 
+# The spine's trie levels run memory to adder to memory across the spine's
+# north half, and the first placement lost 145 ps there to wires that the
+# estimate leaves out. Its core clock is therefore built to a 120 ps tighter
+# margin, which makes the adders wide where they are late.
+if {$level eq "mfib"} {
+  set_clock_uncertainty -setup 150 [get_clocks clk]
+}
+
 synthesize -stages $output/stages
 
 # results
