@@ -91,6 +91,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/mfib_io.sdc",
       "constraints/mfib_func.sdc",
       "constraints/mfib_shift.sdc"
     ]

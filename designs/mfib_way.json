@@ -71,6 +71,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/mfib_way_io.sdc",
       "constraints/mfib_way_func.sdc",
       "constraints/mfib_way_shift.sdc"
     ]
