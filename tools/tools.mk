@@ -16,6 +16,17 @@ VERILATE := poppy verilate
 # with the cells' timing checks and path delays left out
 netlist_sim = $(SIM) $(SIM_FLAGS) -nospecify --timescale 1ns/1ps --top $(1) -f $(2) $(3)
 
+# $(call bench_sim,TOP) is the command that runs the RTL testbench, to which
+# the file list and plusargs are added
+bench_sim = $(SIM) $(SIM_FLAGS) --timescale 1ns/1ps --top $(1)
+
+# every tool that the flow calls must be on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck signoff openroad klayout verilator; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 # equivalence, from a job file
 EQUIV := eqcheck
 EQUIV_FLAGS := --config
