@@ -9,10 +9,12 @@ include tools/tools.mk
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export NUM_CORES ?= 8
 export TMPDIR := /tmp
+PYTHON_EXE ?= python3
 
 WAY_NETLIST ?= build/synth/mfib_way/synth.v
 TOP_NETLIST ?= build/synth/mfib/synth.v
 WAY_SDC ?= constraints/mfib_way_func.sdc constraints/mfib_way_io.sdc
+WAY_VIEW_SDC ?= constraints/mfib_way_func.sdc
 TOP_SDC ?= constraints/mfib_func.sdc constraints/mfib_io.sdc
 SENSOR_LEF ?= views/tvsense.lef
 SENSOR_LIB ?= views/tvsense_ss.lib
@@ -23,12 +25,17 @@ corners := ss tt ff
 way_views := $(way)/views/mfib_way.lef $(foreach corner,$(corners),$(way)/views/mfib_way_$(corner).lib)
 
 .PHONY: all place way-place top-place way-views FORCE
+.PHONY: way-cts way-route way-final way-picture
 .PHONY: check-floorplan check-way-floorplan check-top-floorplan test-check-floorplan
 
 all: place check-floorplan
 
 place: way-place way-views top-place
 way-place: $(way)/3_place.odb
+way-cts: $(way)/4_cts.odb
+way-route: $(way)/5_route.odb
+way-final: $(way)/final.gds
+way-picture: $(way)/layout.png
 top-place: $(top)/3_place.odb
 way-views: $(way_views)
 
@@ -70,15 +77,42 @@ $(way)/3_place.sum: $(way_common) flow/checks.tcl flow/scan_stitch.tcl flow/plac
 $(way)/3_place.odb: $(way)/3_place.sum
 	$(call layout,$(way_env),flow/mfib_way/place.tcl,$(way)/logs/3_place.log)
 
-# views of the placed way for the top
-$(way)/views/mfib_way.sum: $(way_common) flow/mfib_way/abstract.tcl $(way)/3_place.odb
+$(way)/4_cts.sum: $(way_common) flow/mfib_way/cts.tcl $(way)/3_place.odb
+$(way)/4_cts.odb: $(way)/4_cts.sum
+	$(call layout,$(way_env),flow/mfib_way/cts.tcl,$(way)/logs/4_cts.log)
+
+$(way)/5_route.sum: $(way_common) flow/mfib_way/route.tcl $(way)/4_cts.odb
+$(way)/5_route.odb: $(way)/5_route.sum
+	$(call layout,$(way_env),flow/mfib_way/route.tcl,$(way)/logs/5_route.log)
+
+$(way)/6_final.sum: $(way_common) flow/mfib_way/final.tcl $(way)/5_route.odb
+$(way)/6_final.odb $(way)/final.def $(way)/final.v $(way)/final.spef &: $(way)/6_final.sum
+	$(call layout,$(way_env),flow/mfib_way/final.tcl,$(way)/logs/6_final.log)
+
+# The kit's SRAMs have no layout, so they stay empty cells in the GDS.
+way_gds_cells := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+way_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(way)/final.gds: scripts/stream_gds.py $(way)/final.def
+	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(way)/final.def $@ \
+	  --lef $(way_lefs) --gds $(way_gds_cells) --empty '^fakeram' 2>&1 | tee $(way)/logs/stream_gds.log
+
+$(way)/layout.png: scripts/layout_picture.tcl $(way)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(way)/final.def IMAGE_FILE=$@ \
+	  MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef openroad -no_init -no_splash -exit \
+	  scripts/layout_picture.tcl 2>&1 | tee $(way)/logs/layout_picture.log
+
+# views of the routed way for the top, each corner in a session of its own
+$(way)/views/mfib_way.sum: $(way_common) flow/mfib_way/abstract.tcl $(way)/6_final.odb
 $(way)/views/mfib_way.lef: $(way)/views/mfib_way.sum
 	$(call layout,$(way_env),flow/mfib_way/abstract.tcl,$(way)/logs/abstract.log)
 
 $(foreach corner,$(corners),$(way)/views/mfib_way_$(corner).sum): $(way_common) \
-  flow/mfib_way/timing_model.tcl $(way)/3_place.odb
+  flow/mfib_way/timing_model.tcl $(way)/6_final.odb $(way)/final.spef
 $(way)/views/mfib_way_%.lib: $(way)/views/mfib_way_%.sum
-	$(call layout,$(way_env) CORNER=$*,flow/mfib_way/timing_model.tcl,$(way)/logs/timing_model_$*.log)
+	$(call layout,$(way_env) SDC_FILE="$(WAY_VIEW_SDC)" CORNER=$*,flow/mfib_way/timing_model.tcl,$(way)/logs/timing_model_$*.log)
 
 # top
 top_common := flow/common.tcl flow/mfib/setup.tcl $(TOP_SDC) $(way_views) $(SENSOR_LEF) $(SENSOR_LIB)
@@ -126,5 +160,6 @@ early-top: $(top)/3_place.odb $(way_views)
 	signoff run signoff/mfib.toml --early $(top)/3_place.def --out build/signoff/mfib.early \
 	  -D way_views=$(way)/views
 
-# scan and simulation checks
+# testbench, scan and simulation checks
+include tb/bench.mk
 include tests/tests.mk
