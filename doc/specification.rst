@@ -6,8 +6,8 @@ each request it looks up the (S,G) and (\*,G) keys of the packet in four hashed
 way partitions and the group prefix in a multibit trie, chooses one result by
 fixed priority, checks the reverse path and returns a 52-bit result. It accepts
 a request every second cycle of a 1.0 GHz clock and answers 13 cycles after the
-request. The design is built in ASAP7 and closes setup at the slow corner (SS,
-0.63 V, 100 C) with on-chip variation.
+request. The design is built in ASAP7 and is timed for setup at the slow
+corner (SS, 0.63 V, 100 C) with on-chip variation.
 
 The four ways are one hardened block, ``mfib_way``, placed twice as drawn and
 twice mirrored. All other logic is placed flat in the spine of the top level
@@ -627,9 +627,9 @@ Budgets
    * - scan ports in shift
      - 4 ns on each side of the 10 ns cycle
 
-Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, in both modes.
+Setup must be met at SS (0.63 V, 100 C) and hold at SS and FF, in both modes.
 ``way_id`` is a tie-off that does not change while the way runs, and its paths
-get two cycles. ``rst_n`` is bounded to one core cycle up to its synchronizer
+are bounded to one core cycle with no hold check. ``rst_n`` is bounded to one core cycle up to its synchronizer
 and has no hold check. The sensor inputs are launched by ``sens_clk`` registers,
 and their 0.5 ns hold is met with delay cells from the hold repair.
 
@@ -680,16 +680,21 @@ uncertainty.
 The way address path is the critical path of the design. With LVT XOR2 cells
 the hash takes 480 ps and the path misses by 45 ps, and the hash trees must
 therefore be built from SLVT cells. They hold about 4,000 cells in each way,
-about 16% of the cells of the design, which stays under the SLVT limit. No path
-is deeper than 15 gate levels, inside the plan of about 20 levels a cycle.
+about 16% of the cells of the design, which stays under the SLVT limit. The
+plan puts no path deeper than 15 gate levels, inside about 20 levels a cycle.
 
 Status
 ------
 
 The figures in this manual are derived by hand from the plan, the kit views and
-the estimates above. These runs are planned and have not been done.
+the estimates above. The first synthesis and placement of both levels are
+recorded in the run records (First synthesis, First placement). There the
+trie step was the first path to miss at the top, because synthesis built the
+sum of base and stride as a ripple of full adders, and a synthesis margin on
+the core clock mended it. The way placed at 54.8% utilization. These runs
+are planned and have not been done at the time of writing.
 
-* The global route of the way at its first placement, with its congestion map.
-* The utilization script after the first placement.
+* The global route of the way, with its congestion map.
 * Signoff IR at the top.
-* A timing run that confirms the memory read paths.
+* A timing run with a clock tree and extracted parasitics that confirms the
+  memory read paths.
