@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=updates",
+      "+test=updates +seed=2",
       "+test=trie",
       "+test=parity",
       "+test=priority",

@@ -51,6 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=updates",
+      "+test=updates +seed=2",
       "+test=trie",
       "+test=parity",
       "+test=priority",

@@ -22,7 +22,7 @@ fixes. Bench tests are runs of the top-level testbench, selected with
        the bus.
      - serious
      - Commands are posted and show ``busy`` and ``WAIT_COUNT``. Trie and
-       bitmap writes take the first cycle in which their memory is not read.
+       bitmap writes ride the (\*,G) cycle, which never meets a read.
        A way write takes the first cycle without a probe, and the parser must
        leave one.
      - ``+test=updates``

@@ -440,8 +440,9 @@ bits of slots that it does not change.
 A way write is carried on the key bus in the first cycle in which the bus
 carries no probe. Requests spaced two cycles apart leave no such cycle, so the
 write waits as long as they last, and ``WAIT_COUNT`` records how many cycles it
-waited. A trie or bitmap write takes the first cycle in which its memory is not
-read by a lookup, which comes at least every second cycle. Every write
+waited. A trie or bitmap write enters the pipeline in the first cycle in which
+the request stage holds no accepted request, which comes at least every second
+cycle, and travels behind the lookups ahead of it to its memory. Every write
 passes the same pipeline stages as a lookup, so a lookup accepted before the
 write reaches its memory reads the old row and one accepted after reads the new
 row. Software cannot see which cycle a write takes, so the order between a

@@ -213,10 +213,11 @@ follows:
   and is written at K + 1 by the way whose ``way_id`` matches. Requests two
   cycles apart leave no such cycle. The write then waits for a gap in the
   requests, and ``WAIT_COUNT`` shows how long it waited.
-* A trie write is issued to its level in the first cycle in which that memory
-  is not read by a lookup. At the full rate each trie memory is read in every
-  second cycle, and the write waits one cycle at most.
-* A bitmap write is issued in the first cycle in which the bitmap is not read.
+* A trie or bitmap write enters the request stage as a strobe in the first
+  cycle that holds no accepted request, which at the full rate is the (\*,G)
+  cycle, so it waits one cycle at most. The strobe travels down the side
+  pipeline behind the lookups ahead of it, and writes its memory at the edge
+  where a lookup in its slot would read it.
 
 Trie and bitmap rows take their data from the staging row directly, because a
 bitmap row with its address does not fit on the key bus. Each write enters the
