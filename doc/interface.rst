@@ -386,6 +386,8 @@ domain cannot tell whether the core was reset meanwhile. Software clears it by
 writing 1 to bit 1 of ``STATUS``. Other bits of that write are ignored.
 
 ``core ready`` is high while the core is out of reset and has finished its clear.
+It is read through a synchronizer that ``presetn`` resets, so it reads 0 for up
+to three ``pclk`` cycles after ``presetn`` rises.
 
 ``sensor ready`` is high while the sensor domain is out of reset and no control
 transfer is in flight.

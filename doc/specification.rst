@@ -189,7 +189,8 @@ The trie result is held in a second register, loaded at edge 10, until the
 priority merge takes it at edge 12. The next request loads that register at
 edge 12, and a request cannot meet the trie result of its neighbour. The tag
 and both interfaces of the request travel beside the pipeline in a shift
-register from edge 2 to edge 12.
+register from edge 2 to edge 12, and so does the one-bit strobe of a trie or
+bitmap write.
 
 The latency is 13 cycles against the 14 that the parser schedule allows, which
 leaves one cycle spare. The round trip to an outer way takes seven of the 13

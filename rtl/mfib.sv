@@ -60,6 +60,9 @@ module mfib
   logic way_taken;
   logic trie_taken;
   logic bitmap_taken;
+  logic write_strobe;
+  logic [6:1] write_stage;
+  logic stage11_write;
 
   assign cmd_taken = way_taken | trie_taken | bitmap_taken;
 
@@ -101,6 +104,8 @@ module mfib
     .cmd_row(cmd_row),
     .cmd_data(cmd_data[127:0]),
     .way_taken(way_taken),
+    .write_strobe(write_strobe),
+    .write_end(stage11_write),
     .west_key_valid(west_key_valid),
     .west_key_write(west_key_write),
     .west_key_data(west_key_data),
@@ -138,7 +143,10 @@ module mfib
     .request_iif(request_iif),
     .request_rpf_iif(request_rpf_iif),
     .request_tag(request_tag),
+    .write_strobe(write_strobe),
     .stage_valid(stage_valid),
+    .write_stage(write_stage),
+    .stage11_write(stage11_write),
     .stage11_forced(stage11_forced),
     .stage11_iif(stage11_iif),
     .stage11_rpf_match(stage11_rpf_match),
@@ -160,8 +168,7 @@ module mfib
     .request_grp(request_grp),
     .clear_write(clear_write),
     .clear_row(clear_row),
-    .core_ready(core_ready),
-    .cmd_valid(cmd_valid),
+    .write_strobe(write_stage),
     .cmd_table(cmd_table),
     .cmd_memory(cmd_memory),
     .cmd_row(cmd_row),
@@ -360,8 +367,7 @@ module mfib
     .stage12_tag(stage12_tag),
     .clear_write(clear_write),
     .clear_row(clear_row),
-    .core_ready(core_ready),
-    .cmd_valid(cmd_valid),
+    .write_strobe(stage11_write),
     .cmd_table(cmd_table),
     .cmd_row(cmd_row[5:0]),
     .cmd_data(cmd_data),

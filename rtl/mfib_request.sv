@@ -20,6 +20,8 @@ module mfib_request
   input  logic [7:0] cmd_row,
   input  logic [127:0] cmd_data,
   output logic way_taken,
+  output logic write_strobe,
+  input  logic write_end,
 
   output logic west_key_valid,
   output logic west_key_write,
@@ -133,6 +135,25 @@ module mfib_request
   assign write_key[WRITE_MEMORY_LSB+3:WRITE_MEMORY_LSB] = cmd_memory;
   assign write_key[WRITE_ROW_LSB+7:WRITE_ROW_LSB] = cmd_row;
   assign write_key[127:0] = cmd_data;
+
+  // trie and bitmap writes
+  // a strobe stays in flight until it leaves the side pipeline, so that a command enters once and no
+  // late strobe can meet the next command
+  logic table_command;
+  logic write_in_flight;
+
+  assign table_command = cmd_valid & ((cmd_table == TABLE_TRIE) | (cmd_table == TABLE_BITMAP)) & core_ready;
+  assign write_strobe = table_command & ~request_valid & ~write_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_in_flight <= 1'b0;
+    end else if (write_strobe) begin
+      write_in_flight <= 1'b1;
+    end else if (write_end) begin
+      write_in_flight <= 1'b0;
+    end
+  end
 
   // west key register
   logic west_clk;

@@ -25,9 +25,8 @@ module mfib_result
 
   input  logic clear_write,
   input  logic [7:0] clear_row,
-  input  logic core_ready,
 
-  input  logic cmd_valid,
+  input  logic write_strobe,
   input  logic [1:0] cmd_table,
   input  logic [5:0] cmd_row,
   input  logic [255:0] cmd_data,
@@ -115,7 +114,7 @@ module mfib_result
   logic [255:0] bitmap_row;
 
   assign clear_bitmap = clear_write & (clear_row[7:6] == 2'd0);
-  assign bitmap_taken = cmd_valid & (cmd_table == TABLE_BITMAP) & core_ready & ~use_bitmap;
+  assign bitmap_taken = write_strobe & (cmd_table == TABLE_BITMAP);
   assign bitmap_enable = use_bitmap | bitmap_taken | clear_bitmap;
   assign bitmap_write = bitmap_taken | clear_bitmap;
   assign bitmap_address = use_bitmap ? winner_data[27:22] : (clear_bitmap ? clear_row[5:0] : cmd_row);

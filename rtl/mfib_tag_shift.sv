@@ -8,8 +8,11 @@ module mfib_tag_shift (
   input  logic [7:0] request_iif,
   input  logic [7:0] request_rpf_iif,
   input  logic [15:0] request_tag,
+  input  logic write_strobe,
 
   output logic [12:6] stage_valid,
+  output logic [6:1] write_stage,
+  output logic stage11_write,
   output logic stage11_forced,
   output logic [7:0] stage11_iif,
   output logic stage11_rpf_match,
@@ -33,6 +36,20 @@ module mfib_tag_shift (
       valid <= load;
     end
   end
+
+  // trie and bitmap write strobe
+  logic [11:2] write_chain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_chain <= '0;
+    end else begin
+      write_chain <= {write_chain[10:2], write_strobe};
+    end
+  end
+
+  assign write_stage = {write_chain[6:2], write_strobe};
+  assign stage11_write = write_chain[11];
 
   // carried fields
   logic forced_chain [FIRST-1:LAST-1];

@@ -11,9 +11,8 @@ module mfib_trie
 
   input  logic clear_write,
   input  logic [7:0] clear_row,
-  input  logic core_ready,
 
-  input  logic cmd_valid,
+  input  logic [TRIE_LEVELS-1:0] write_strobe,
   input  logic [1:0] cmd_table,
   input  logic [3:0] cmd_memory,
   input  logic [7:0] cmd_row,
@@ -66,7 +65,7 @@ module mfib_trie
   logic trie_command;
   logic [LEVELS-1:0] level_write;
 
-  assign trie_command = cmd_valid & (cmd_table == TABLE_TRIE) & core_ready;
+  assign trie_command = cmd_table == TABLE_TRIE;
 
   for (genvar k = 0; k < LEVELS; k++) begin : g_level
     logic live;
@@ -125,7 +124,7 @@ module mfib_trie
     logic [63:0] memory_data;
     logic [63:0] read_data;
 
-    assign level_write[k] = trie_command & (cmd_memory == 4'(k)) & ~walk_live[k];
+    assign level_write[k] = write_strobe[k] & trie_command & (cmd_memory == 4'(k));
     assign memory_enable = walk_live[k] | level_write[k] | clear_write;
     assign memory_write = level_write[k] | clear_write;
     assign memory_address = walk_live[k] ? walk_row[k] : (clear_write ? clear_row : cmd_row);

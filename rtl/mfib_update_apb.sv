@@ -252,10 +252,12 @@ module mfib_update_apb
   end
 
   // status
+  // cleared follows core ready only once settled, because the synchronizer reads low while it refills
+  // after presetn
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       cleared <= 1'b1;
-    end else if (!core_ready_sync) begin
+    end else if (settled & !core_ready_sync) begin
       cleared <= 1'b1;
     end else if (write & hit_status & apb_pwdata[1]) begin
       cleared <= 1'b0;

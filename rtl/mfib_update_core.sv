@@ -127,6 +127,7 @@ module mfib_update_core
   // counters
   logic drop_seen;
   logic error_seen;
+  logic copied;
   logic waiting;
 
   assign waiting = cmd_valid & (cmd_table == TABLE_WAY) & !cmd_taken;
@@ -135,17 +136,20 @@ module mfib_update_core
     if (!core_rst_n) begin
       drop_seen <= 1'b0;
       error_seen <= 1'b0;
+      copied <= 1'b0;
     end else begin
       drop_seen <= drop_event;
       error_seen <= error_event;
+      copied <= copy;
     end
   end
 
+  // a way write restarts the count in its first cycle, and that cycle counts when the write waits in it
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       wait_count <= 16'd0;
-    end else if (copy & (command[1:0] == TABLE_WAY)) begin
-      wait_count <= 16'd0;
+    end else if (copied & (cmd_table == TABLE_WAY)) begin
+      wait_count <= {15'd0, waiting};
     end else if (waiting & (wait_count != 16'hffff)) begin
       wait_count <= wait_count + 16'd1;
     end
