@@ -18,6 +18,19 @@ sdc = ["constraints/mfib_way_io.sdc", "constraints/mfib_way_shift.sdc"]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
 
+# macros of the top that the bench around the way needs as models
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "tvsense"
+model = ["model/tvsense.sv"]
+
 # every port faces the spine or the other way across a channel, driven by a
 # port buffer and loaded by a short wire and a port register
 [[timing.port]]
