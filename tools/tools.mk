@@ -7,6 +7,12 @@ PNR := laypnr
 PNR_EXE := $(shell command -v $(PNR))
 PNR_FLAGS := -no_init -no_splash -threads 8 -exit
 
+# the router's own options, which the layout scripts take from the environment:
+# a skew bound and buffers only for the clock tree, and repair that leaves
+# ports held by case analysis alone
+PNR_CTS_ARGS := -max_skew 25 -no_inverters
+PNR_REPAIR_DESIGN_ARGS := -case_ports
+
 # simulation, four-state, and two-state through Verilator
 SIM := poppy sim
 SIM_FLAGS := --threads 4
