@@ -26,6 +26,7 @@ way_views := $(way)/views/mfib_way.lef $(foreach corner,$(corners),$(way)/views/
 
 .PHONY: all place way-place top-place way-views FORCE
 .PHONY: way-cts way-route way-final way-picture
+.PHONY: top-cts top-route top-final top-picture
 .PHONY: check-floorplan check-way-floorplan check-top-floorplan test-check-floorplan
 
 all: place check-floorplan
@@ -37,6 +38,10 @@ way-route: $(way)/5_route.odb
 way-final: $(way)/final.gds
 way-picture: $(way)/layout.png
 top-place: $(top)/3_place.odb
+top-cts: $(top)/4_cts.odb
+top-route: $(top)/5_route.odb
+top-final: $(top)/final.gds
+top-picture: $(top)/layout.png
 way-views: $(way_views)
 
 # stage sums
@@ -46,13 +51,14 @@ way-views: $(way_views)
 # when it is merely touched or rebuilt the same.
 %.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version; echo '$(PLATFORM_DIR) $(NUM_CORES)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version; echo '$(PLATFORM_DIR) $(NUM_CORES) $(PNR_CTS_ARGS) $(PNR_REPAIR_DESIGN_ARGS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
 
 way_env = RESULTS_DIR=$(way) REPORTS_DIR=$(way)/reports \
-  SYNTH_NETLIST_FILES=$(WAY_NETLIST) SDC_FILE="$(WAY_SDC)"
+  SYNTH_NETLIST_FILES=$(WAY_NETLIST) SDC_FILE="$(WAY_SDC)" \
+  CTS_ARGS="$(PNR_CTS_ARGS)" REPAIR_DESIGN_ARGS="$(PNR_REPAIR_DESIGN_ARGS)"
 top_env = RESULTS_DIR=$(top) REPORTS_DIR=$(top)/reports \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE="$(TOP_SDC)" \
   ADDITIONAL_LEFS="$(way)/views/mfib_way.lef $(SENSOR_LEF)" \
@@ -122,13 +128,47 @@ $(top)/1_floorplan.odb: $(top)/1_floorplan.sum
 	$(call layout,$(top_env),flow/mfib/floorplan.tcl,$(top)/logs/1_floorplan.log)
 
 $(top)/2_pdn.sum: $(top_common) flow/mfib/pdn.tcl $(top)/1_floorplan.odb
-$(top)/2_pdn.odb: $(top)/2_pdn.sum
+$(top)/2_pdn.odb $(top)/power_sources.txt &: $(top)/2_pdn.sum
 	$(call layout,$(top_env),flow/mfib/pdn.tcl,$(top)/logs/2_pdn.log)
 
 $(top)/3_place.sum: $(top_common) flow/checks.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/mfib/place.tcl \
   $(top)/2_pdn.odb
 $(top)/3_place.odb: $(top)/3_place.sum
 	$(call layout,$(top_env),flow/mfib/place.tcl,$(top)/logs/3_place.log)
+
+# From the clock tree on, setup and hold are repaired at the slow and the
+# fast corner, so the fast views of the way and the sensor come in too.
+top_late := $(top_common) $(SENSOR_LIB:_ss.lib=_ff.lib)
+
+$(top)/4_cts.sum: $(top_late) flow/mfib/cts.tcl $(top)/3_place.odb
+$(top)/4_cts.odb: $(top)/4_cts.sum
+	$(call layout,$(top_env),flow/mfib/cts.tcl,$(top)/logs/4_cts.log)
+
+$(top)/5_route.sum: $(top_late) flow/mfib/route.tcl $(top)/4_cts.odb
+$(top)/5_route.odb: $(top)/5_route.sum
+	$(call layout,$(top_env),flow/mfib/route.tcl,$(top)/logs/5_route.log)
+
+$(top)/6_final.sum: $(top_late) flow/mfib/final.tcl $(top)/5_route.odb $(top)/power_sources.txt
+$(top)/6_final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/6_final.sum
+	$(call layout,$(top_env),flow/mfib/final.tcl,$(top)/logs/6_final.log)
+
+# The way's own GDS is merged in once it has been streamed. The sensor and
+# the kit's SRAMs have no layout, so they stay empty cells.
+top_macro_lefs := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(way)/views/mfib_way.lef $(SENSOR_LEF)
+top_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(top_macro_lefs)
+top_way_gds := $(wildcard $(way)/final.gds)
+top_empty := ^(fakeram|tvsense$(if $(top_way_gds),,|mfib_way))
+
+$(top)/final.gds: scripts/stream_gds.py $(top)/final.def $(top_way_gds)
+	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(top)/final.def $@ \
+	  --lef $(top_lefs) --gds $(way_gds_cells) $(top_way_gds) --empty '$(top_empty)' 2>&1 | tee $(top)/logs/stream_gds.log
+
+$(top)/layout.png: scripts/layout_picture.tcl $(top)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(top)/final.def IMAGE_FILE=$@ \
+	  MACRO_LEFS="$(top_macro_lefs)" openroad -no_init -no_splash -exit \
+	  scripts/layout_picture.tcl 2>&1 | tee $(top)/logs/layout_picture.log
 
 # floorplan and scan targets
 check-floorplan: check-way-floorplan check-top-floorplan

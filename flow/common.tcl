@@ -48,12 +48,21 @@ proc sram_views {masters} {
   return [list $lefs $libs]
 }
 
-proc read_libraries {corner} {
-  foreach file [cell_libraries $corner] {
-    read_liberty $file
+# With several corners, each library is read for its own corner, so that
+# setup and hold repair see the slow and the fast views in one session.
+proc read_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach file [block_libraries $corner] {
-    read_liberty $file
+  foreach corner $corners {
+    set files [concat [cell_libraries $corner] [block_libraries $corner]]
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
@@ -79,6 +88,16 @@ proc apply_routing_layers {} {
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 }
 
+# Options that only the team's router takes come through the environment
+# from the tool settings, so that the scripts keep to OpenROAD's commands.
+proc router_options {step} {
+  set name [string toupper $step]_ARGS
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
 # A constraint whose object query matches nothing stops the flow.
 proc read_constraints {file} {
   utl::redirectStringBegin
@@ -94,9 +113,9 @@ proc read_constraints {file} {
   }
 }
 
-proc open_stage {stage {corner SS}} {
+proc open_stage {stage {corners SS}} {
   global results_dir platform_dir
-  read_libraries $corner
+  read_libraries $corners
   read_db $results_dir/$stage.odb
   foreach file $::env(SDC_FILE) {
     read_constraints $file
@@ -239,4 +258,158 @@ proc place_edge_pin {port layer_name edge position} {
 proc core_area {} {
   set core [[ord::get_db_block] getCoreArea]
   return [expr {[microns [$core dx]] * [microns [$core dy]]}]
+}
+
+# clock pin latency at one corner, midway between early and late
+proc clock_latency {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no rising clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Each SRAM is clocked from the register tree, within a window of the
+# registers' mean latency at every corner, so that neither its hold nor its
+# read path pays for a tree of its own.
+proc check_sram_clocks {master window} {
+  set faults {}
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set total 0.0
+    set count 0
+    set srams {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set latency [clock_latency $pin $corner]
+      if {[get_property [$pin instance] ref_name] eq $master} {
+        lappend srams [get_full_name $pin] $latency
+      } else {
+        set total [expr {$total + $latency}]
+        incr count
+      }
+    }
+    set mean [expr {$total / $count}]
+    puts [format "clock: %s, %d registers, mean latency %.1f" $corner $count $mean]
+    foreach {name latency} $srams {
+      set offset [expr {$latency - $mean}]
+      puts [format "clock: %s, %s %+.1f" $corner $name $offset]
+      if {abs($offset) > $window} {
+        lappend faults "$name at $corner"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "clock: [llength $faults] SRAM clock pins off the register tree, first [lindex $faults 0]"
+  }
+}
+
+# worst and total slack at each corner, in ns, with the paths behind them
+proc write_timing_summary {name} {
+  global reports_dir
+  set report $reports_dir/${name}_timing.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 >> $report
+
+  set summary [open $reports_dir/${name}_summary.txt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {label side} {setup max hold min} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+      puts $summary [format "%s_wns_%s %.3f" $label $corner $worst]
+      puts $summary [format "%s_tns_%s %.3f" $label $corner $total]
+    }
+  }
+  # Fillers count in neither figure, and taps only in the utilization.
+  set logic 0
+  set taps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[string match TAPCELL* [$master getName]]} {
+      set taps [expr {$taps + $area}]
+    } else {
+      set logic [expr {$logic + $area}]
+    }
+  }
+  set scale [expr {double([dbu 1.0]) * [dbu 1.0]}]
+  set utilization [expr {(($logic + $taps) / $scale + [macro_area]) / [core_area]}]
+  puts $summary [format "utilization %.4f" $utilization]
+  puts $summary [format "cell_area_um2 %.1f" [expr {$logic / $scale}]]
+  close $summary
+  puts "summary: $name"
+  puts -nonewline [read_file $reports_dir/${name}_summary.txt]
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# insertion delay inside a hardened block, from the max_clock_tree_path arc
+# of its timing view at one corner, for the sharpest clock edge
+proc clock_tree_path {master corner} {
+  set file [lsearch -inline -glob [block_libraries $corner] */${master}_*.lib]
+  if {$file eq ""} {
+    error "clock: no timing view of $master at $corner"
+  }
+  set text [read_file $file]
+  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)[,"]} $text -> delay]} {
+    error "clock: $file gives no insertion delay"
+  }
+  return $delay
+}
+
+# A block's registers (its pin latency plus its insertion delay) must land
+# within a window of the mean latency of the level's own registers, and
+# each SRAM clock pin within a narrower one, at every corner.
+proc report_clock_balance {block_master sram_masters block_window sram_window} {
+  set faults {}
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set total 0.0
+    set count 0
+    set offsets {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+      set latency [clock_latency $pin $corner]
+      set master [get_property [$pin instance] ref_name]
+      if {$master eq $block_master} {
+        lappend offsets [get_full_name $pin] [expr {$latency + [clock_tree_path $master $corner]}] $block_window
+      } elseif {$master in $sram_masters} {
+        lappend offsets [get_full_name $pin] $latency $sram_window
+      } else {
+        set total [expr {$total + $latency}]
+        incr count
+      }
+    }
+    set mean [expr {$total / $count}]
+    puts [format "clock: %s, %d registers, mean latency %.1f" $corner $count $mean]
+    foreach {name latency window} $offsets {
+      set offset [expr {$latency - $mean}]
+      puts [format "clock: %s, %s %+.1f" $corner $name $offset]
+      if {abs($offset) > $window} {
+        lappend faults "$name at $corner"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "clock: [llength $faults] clock pins off the register tree, first [lindex $faults 0]"
+  }
+}
+
+# The functional constraints hold the scan inputs by case analysis, so the
+# flow frees them and gives them the hold budget of the shift constraints.
+# They get no late budget here, because shift runs at a tenth of the clock.
+proc free_scan_inputs {} {
+  set ports [get_ports -quiet scan_in*]
+  if {[llength $ports] == 0} {
+    return
+  }
+  unset_case_analysis $ports
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $ports
 }

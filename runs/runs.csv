@@ -2,3 +2,15 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 place-1,mfib_way,3_place,0.029,0.000,0.010,0.099,,28994,ideal clocks; scan flops swapped; SLVT 11.4%
 place-1,mfib,3_place,-0.145,-0.522,-0.410,0.098,,224042,ideal clocks; trie memory-to-memory path built as a ripple adder
 place-2,mfib,3_place,0.136,0.000,-0.405,0.098,,224042,synthesis margin of 120 ps on clk; hold miss is the sensor's 0.5 ns input hold
+cts-1,mfib_way,4_cts,,,-0.246,,,28995,SRAM clock pins hung on band leaves after the tree; SRAMs 80 to 420 ps late; hold repair stopped at 2195 buffers
+grt-1,mfib_way,5_1_grt,-0.054,-0.130,0.015,0,,28995,SRAMs on the tree builder's own tree; address nets to five SRAMs across three channels; -0.159 before repair
+grt-2,mfib_way,5_1_grt,-0.179,-1.656,0.015,0,,28995,SRAM clock branch buffers at the channel mouths; repair strung address buffers along the far ends
+grt-3,mfib_way,5_1_grt,0.040,0.000,0.016,0,,28995,one feed per channel at the channel centre; feeds formed the densest spot of the band
+route-1,mfib_way,5_route,0.044,0.000,0.017,0,121,28995,feeds where the driver's path enters the channel; stalled at the column 2 read-pin corners
+route-2,mfib_way,5_route,0.077,0.000,0.016,0,64,28995,3 um squares kept free at the read-pin corners; stalled
+route-3,mfib_way,6_final,0.079,0.000,0.014,0,0,28995,feeds below their loads; placement before scan stitching; extracted
+route-4,mfib_way,5_route,0.029,0.000,0.015,0,41,28995,same flow on the stitched placement; stalled at the column 2 read-pin corners
+final-1,mfib_way,6_final,0.071,0.000,0.011,0,0,28995,6 x 8 um strips at the read-pin corners; sign-off missed shift hold at scan_in by 44 ps and found 6 bare input ports
+final-2,mfib_way,6_final,0.055,0.000,0.013,0,0,28995,scan inputs timed for hold and a buffer at every input; sign-off slack and layout checks pass (SS +0.078, FF hold +0.013)
+final-2-full,mfib_way,6_final,0.078,0.000,0.013,0,0,28995,whole sign-off run: 25 checks pass; drc V1.S.3 (31 in 60 of 300 windows) and IR drop (VDD 0.84% and VSS 0.59% against 0.5%) fail on the grid's M1 rails and via stacks
+pdn-m2-trial,mfib_way,5_1_grt,,,,56,,28995,M2 follow-pin rails added to the grid in a trial copy; global route overflowed the band (M2 23 and M4 33)

@@ -29,6 +29,8 @@ model = ["model/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "tvsense"
+lef = "views/tvsense.lef"
+lib = { slow = "views/tvsense_ss.lib", typical = "views/tvsense_tt.lib", fast = "views/tvsense_ff.lib" }
 model = ["model/tvsense.sv"]
 
 # every port faces the spine or the other way across a channel, driven by a

@@ -3,14 +3,12 @@ source $flow_dir/common.tcl
 source $flow_dir/mfib_way/setup.tcl
 
 # One corner per session, because with several corners loaded every view
-# takes the slow corner's clock to output. The ports' driving cells are left
-# out, because the model would count them into every arc.
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
-
+# takes the slow corner's clock to output. The constraints have no driving
+# cells, which the model would count into every arc.
 set corner $::env(CORNER)
-open_stage 3_place [string toupper $corner]
-estimate_parasitics -placement
+set ::clock_tree_built 1
+open_stage 6_final [string toupper $corner]
+read_spef $results_dir/final.spef
 
 file mkdir $results_dir/views
 write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME \

@@ -1,0 +1,40 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/mfib_way/setup.tcl
+
+set ::clock_tree_built 1
+open_stage 4_cts {SS FF}
+free_scan_inputs
+
+# global route
+# The band carries all east-west traffic of the way on M2 and M4, because
+# the SRAMs block both layers over the rows. Any cut of their capacity
+# overflowed the band, and a cut of M3 overflowed the mouth of channel B,
+# while the full capacity left no overflow and detailed routing closed.
+set_global_routing_layer_adjustment M2-M5 0.0
+global_route -verbose -congestion_report_file $reports_dir/5_route_congestion.rpt
+estimate_parasitics -global_routing
+write_timing_summary 5_1_grt_before_repair
+
+# repair on global routes
+# Only the global routes show the detours around the SRAMs, which the
+# placement estimates leave out.
+global_route -start_incremental
+repair_design {*}[router_options repair_design]
+unset_dont_use [get_lib_cells HB*]
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 60
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_route_congestion.rpt
+estimate_parasitics -global_routing
+write_timing_summary 5_1_grt
+save_stage 5_1_grt
+
+# detailed route
+set drc_report $reports_dir/5_route_drc.rpt
+detailed_route -output_drc $drc_report
+save_stage 5_route
+
+set violations [regexp -all {violation type:} [read_file $drc_report]]
+puts "route: $violations violations left"
