@@ -120,6 +120,17 @@ $(foreach corner,$(corners),$(way)/views/mfib_way_$(corner).sum): $(way_common) 
 $(way)/views/mfib_way_%.lib: $(way)/views/mfib_way_%.sum
 	$(call layout,$(way_env) SDC_FILE="$(WAY_VIEW_SDC)" CORNER=$*,flow/mfib_way/timing_model.tcl,$(way)/logs/timing_model_$*.log)
 
+# views of the placed way, for an early check of the top before the way is
+# routed
+placed_views_dir := $(way)/placed_views
+placed_views := $(placed_views_dir)/mfib_way.lef $(foreach corner,$(corners),$(placed_views_dir)/mfib_way_$(corner).lib)
+
+$(placed_views_dir)/mfib_way.lef: $(way)/3_place.odb flow/mfib_way/abstract.tcl
+	$(call layout,$(way_env) VIEW_STAGE=3_place VIEW_DIR=$(placed_views_dir),flow/mfib_way/abstract.tcl,$(way)/logs/placed_abstract.log)
+
+$(placed_views_dir)/mfib_way_%.lib: $(way)/3_place.odb flow/mfib_way/timing_model.tcl
+	$(call layout,$(way_env) SDC_FILE="$(WAY_VIEW_SDC)" CORNER=$* VIEW_STAGE=3_place VIEW_DIR=$(placed_views_dir),flow/mfib_way/timing_model.tcl,$(way)/logs/placed_timing_model_$*.log)
+
 # top
 top_common := flow/common.tcl flow/mfib/setup.tcl $(TOP_SDC) $(way_views) $(SENSOR_LEF) $(SENSOR_LIB)
 
@@ -200,6 +211,21 @@ early-top: $(top)/3_place.odb $(way_views)
 	signoff run signoff/mfib.toml --early $(top)/3_place.def --out build/signoff/mfib.early \
 	  -D way_views=$(way)/views
 
+# the top's synthesized netlist against the views of the placed way, which
+# needs no routed way
+.PHONY: early-top-netlist
+early-top-netlist: $(TOP_NETLIST) $(placed_views)
+	signoff run signoff/mfib.toml --early $(TOP_NETLIST) --out build/signoff/mfib.early \
+	  -D way_views=$(placed_views_dir)
+
 # testbench, scan and simulation checks
 include tb/bench.mk
 include tests/tests.mk
+
+# the README's picture, committed with the run that drew it
+README_DEF ?= $(top)/3_place.def
+.PHONY: readme-picture
+readme-picture:
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.7 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(README_DEF) \
+	  IMAGE_FILE=doc/images/mfib_layout.png MACRO_LEFS="$(top_macro_lefs)" openroad -no_init -no_splash -exit \
+	  scripts/layout_picture.tcl 2>&1 | tail -1

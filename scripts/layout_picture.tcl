@@ -10,5 +10,6 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF_FILE)
 
 # The supply straps would cover the signal routes.
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
