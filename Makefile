@@ -222,6 +222,9 @@ early-top-netlist: $(TOP_NETLIST) $(placed_views)
 include tb/bench.mk
 include tests/tests.mk
 
+# own checks of the routed levels: targets, sensor, flat timing, clocks
+include scripts/checks.mk
+
 # the README's picture, committed with the run that drew it
 README_DEF ?= $(top)/3_place.def
 .PHONY: readme-picture

@@ -1,0 +1,72 @@
+checks_dir := build/checks
+flat_dir := build/flat
+SIGNOFF_TOP_DIR ?= build/signoff/mfib
+
+.PHONY: checks check-targets check-way-targets check-top-targets check-sensor flat-timing clock-report
+.PHONY: test-checks test-check-targets test-check-sensor test-flat-timing test-clock-report
+
+checks: check-targets check-sensor flat-timing clock-report
+test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report
+
+# utilization, outline, channels and SLVT share of the final layouts
+way_cells := $(checks_dir)/mfib_way/cells.txt
+
+check-targets: check-way-targets check-top-targets
+
+check-way-targets: $(way)/6_final.odb
+	$(call layout,$(way_env) LEVEL=mfib_way REPORTS_DIR=$(checks_dir)/mfib_way,scripts/check_targets.tcl,$(checks_dir)/mfib_way/check_targets.log)
+
+check-top-targets: $(top)/6_final.odb check-way-targets
+	$(call layout,$(top_env) LEVEL=mfib REPORTS_DIR=$(checks_dir)/mfib WAY_CELLS=$(way_cells),scripts/check_targets.tcl,$(checks_dir)/mfib/check_targets.log)
+
+# keep-out, supply and interface of the sensor at the routed top, with the
+# drop taken from the last sign-off run of the top
+check-sensor: $(top)/6_final.odb $(top)/final.spef
+	$(call layout,$(top_env) REPORTS_DIR=$(checks_dir)/mfib SIGNOFF_DIR=$(SIGNOFF_TOP_DIR),scripts/check_sensor.tcl,$(checks_dir)/mfib/check_sensor.log)
+
+# flat timing over both levels, one session for each mode and corner
+flat_sessions := func-ss func-ff shift-ss shift-ff
+flat_inputs := $(top)/final.v $(top)/final.spef $(way)/final.v $(way)/final.spef
+flat_env = TOP_RESULTS=$(top) WAY_RESULTS=$(way) RESULTS_DIR=$(flat_dir)
+session_env = MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1)))
+
+.PHONY: $(addprefix flat-timing-,$(flat_sessions))
+flat-timing: $(addprefix flat-timing-,$(flat_sessions))
+
+$(addprefix flat-timing-,$(flat_sessions)): flat-timing-%: $(flat_inputs)
+	$(call layout,$(flat_env) REPORTS_DIR=$(flat_dir) $(call session_env,$*),scripts/flat_timing.tcl,$(flat_dir)/$*.log)
+
+# clock arrival at the partition boundaries and the top's ports, flat
+.PHONY: clock-report-ss clock-report-ff
+clock-report: clock-report-ss clock-report-ff
+
+clock-report-ss clock-report-ff: clock-report-%: $(flat_inputs)
+	$(call layout,$(flat_env) REPORTS_DIR=$(checks_dir)/mfib $(call session_env,func-$*),scripts/clock_report.tcl,$(checks_dir)/mfib/clock_report_$*.log)
+
+# known faults
+# Each check must fail once on a planted fault and name what it missed.
+test_dir := $(checks_dir)/tests
+
+test-check-targets:
+	if $(call layout,$(top_env) LEVEL=mfib REPORTS_DIR=$(test_dir) WAY_CELLS=tests/cases/mfib_way_slvt_cells.txt,scripts/check_targets.tcl,$(test_dir)/check_targets.log); then \
+	  echo "check_targets passed a way that is nine tenths SLVT"; exit 1; \
+	fi
+	grep -q 'MISS engine SLVT share' $(test_dir)/check_targets.log
+
+test-check-sensor:
+	if $(call layout,$(top_env) REPORTS_DIR=$(test_dir) SIGNOFF_DIR=tests/cases/sensor_drop,scripts/check_sensor.tcl,$(test_dir)/check_sensor.log); then \
+	  echo "check_sensor passed a 1.4% drop on VDD_SENS"; exit 1; \
+	fi
+	grep -q 'MISS VDD_SENS static drop (1.4' $(test_dir)/check_sensor.log
+
+test-flat-timing:
+	if $(call layout,$(flat_env) REPORTS_DIR=$(test_dir) EXTRA_SDC=tests/cases/slow_way1.sdc $(call session_env,func-ss),scripts/flat_timing.tcl,$(test_dir)/flat_timing.log); then \
+	  echo "flat_timing passed with u_way1 twice as slow"; exit 1; \
+	fi
+	grep -q 'flat_timing: MISS setup func SS -[0-9.]* ns from u_way1/' $(test_dir)/flat_timing.log
+
+test-clock-report:
+	if $(call layout,$(flat_env) REPORTS_DIR=$(test_dir) EXTRA_SDC=tests/cases/slow_way1.sdc $(call session_env,func-ss),scripts/clock_report.tcl,$(test_dir)/clock_report.log); then \
+	  echo "clock_report passed with the clock of u_way1 twice as slow"; exit 1; \
+	fi
+	grep -q 'MISS SS spine to u_way1 key' $(test_dir)/clock_report.log
