@@ -232,3 +232,25 @@ readme-picture:
 	QT_QPA_PLATFORM=offscreen RESOLUTION=0.7 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(README_DEF) \
 	  IMAGE_FILE=doc/images/mfib_layout.png MACRO_LEFS="$(top_macro_lefs)" openroad -no_init -no_splash -exit \
 	  scripts/layout_picture.tcl 2>&1 | tail -1
+
+# sign-off of every level from the sources, the way first, then the project's
+# own checks; a failure of either stops here and is the next work
+.PHONY: signoff signoff-way signoff-top
+signoff: signoff-way signoff-top scan-sim xprop-sim checks
+
+signoff-way: $(way)/final.gds $(way_views)
+	signoff run signoff/mfib_way.toml -j $(NUM_CORES)
+
+signoff-top: signoff-way $(top)/final.gds
+	signoff run signoff/mfib.toml -j $(NUM_CORES) -D way_views=$(way)/views
+
+# hand-off views of the partition and the top
+handoff_dir := build/handoff
+.PHONY: handoff
+handoff: $(way)/final.gds $(way_views) $(top)/final.gds
+	mkdir -p $(handoff_dir)/mfib_way $(handoff_dir)/mfib
+	cp $(way)/final.gds $(way)/final.v $(way)/final.spef $(way_views) $(handoff_dir)/mfib_way/
+	cp constraints/mfib_way_func.sdc constraints/mfib_way_shift.sdc constraints/mfib_way_io.sdc $(handoff_dir)/mfib_way/
+	cp $(top)/final.gds $(top)/final.v $(top)/final.spef $(handoff_dir)/mfib/
+	cp constraints/mfib_func.sdc constraints/mfib_shift.sdc constraints/mfib_io.sdc $(handoff_dir)/mfib/
+	cp views/tvsense.lef views/tvsense_ss.lib views/tvsense_tt.lib views/tvsense_ff.lib $(handoff_dir)/mfib/
