@@ -461,9 +461,13 @@ Sensor
 ``SENSOR_CTRL`` writes are carried to the sensor domain by a four-phase
 handshake. A write while the previous transfer is in flight, or while
 ``sensor ready`` is low, completes with ``apb_pslverr`` and changes nothing.
-Writing bit 1 as 1 with ``enable`` set starts one conversion. The sensor's codes
-are captured in the sensor domain when it raises ``done``, and carried to
-``SENSOR_DATA`` by a second handshake, which sets bit 31.
+Writing bit 1 as 1 with ``enable`` set starts one conversion, which takes 16
+``sens_clk`` cycles. The sensor ignores a start that arrives while a
+conversion runs, so software waits for the code before it starts the next
+one. The sensor's codes are captured in the sensor domain when it raises
+``done``, and carried to ``SENSOR_DATA`` by a second handshake. Each code
+replaces the last, and bit 31 stays set from the first code after an APB
+reset.
 
 Resets
 ------

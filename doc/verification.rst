@@ -1,0 +1,252 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench,
+``mfib_tb``, and its reference model, ``mfib_model_pkg``. Both are written from
+*Interface* and read nothing inside the design, which the bench instantiates
+once as ``dut``. The way partition has no bench of its own. Its sign-off runs
+the same bench with the mutants placed in the four ways of the top.
+
+Testbench
+---------
+
+The bench drives the request port from a plan of one entry a ``clk`` cycle and
+acts as the APB requester on ``pclk``. The model holds every table as the bench
+has written it through commands. Each accepted request gets its expected result
+from the model, and the ``res_`` outputs are compared in every cycle, with all
+of them zero when no result is due. While a command is in flight a lookup may
+see the old or the new row, but once one lookup has seen the new row every later
+one must. Counter reads are checked against the values that the core held in the
+last 22 ``pclk`` cycles, which is the 20 of *Interface*, section Registers, and
+two cycles of sampling. Status bits are checked outside the cycles in which
+*Interface* lets them change.
+
+Software's copy of the tables is kept apart from the model, so that a test can
+write rows that software would never write, such as bad parity or a key in a
+bucket other than its own.
+
+A run is chosen with ``+test=NAME`` and ``+seed=N``. Each run has a watchdog on
+simulated time, stops after ten errors, and prints ``BENCH PASS`` only when no
+check failed. The sign-off command runs the twelve runs in its two-state build,
+and ``make test`` runs them in the four-state simulator.
+
+Runs
+----
+
+Review findings are the rows of *Design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 24
+
+   * - Run
+     - Content
+     - Findings
+     - *Interface* sections
+   * - ``workload``
+     - 8,000 lookups at one request every two cycles over entries in every way
+       and ranges in three VRFs, with a stretch of range hits and misses in
+       turn. It prints the lookup rate and the latency, and gives the activity
+       for power.
+     - 4
+     - Request and result ports, Lookup
+   * - ``updates``, ``updates +seed=2``
+     - Slots replaced beside live slots under traffic, ranges added, changed
+       and removed under traffic, a bitmap row rewritten at the full rate, a
+       way write held by a full-rate burst (``busy``, ``WAIT_COUNT``, staging
+       writes refused) and random updates against lookups.
+     - 1, 11, A
+     - Commands, Status, Registers
+   * - ``trie``
+     - Two VRFs meeting at one level-1 row, IPv4-mapped 232/8 and 239/8 beside
+       ff3e::/32, the deepest valid row on a path, the child bit and the tag
+       ending a walk, VRF 0 and 255, full-rate walks and a range changed under
+       lookups.
+     - 2, 3, 4
+     - Trie
+   * - ``parity``
+     - A bad group in each of the ten groups of a slot, a flipped valid bit, an
+       invalid slot with bad parity, bad parity in the (\*,G) bucket beside an
+       (S,G) hit, trie rows with bad parity, the repair of every row, commands
+       out of range and the saturation of ``ERROR_COUNT``.
+     - 12, A
+     - Ways, Trie, Commands, Registers
+   * - ``priority``
+     - The priority order with the winners removed one at a time, one bucket
+       index in all four ways, each reverse-path rule, a key held in several
+       slots of a bucket, each slot of each way hit by a key and by its
+       complement, near misses and single bad parity groups.
+     - 4
+     - Ways, Priority and reverse path
+   * - ``early``
+     - Requests in consecutive cycles, ``DROP_COUNT`` read while requests are
+       dropped, the register map with unmapped and unaligned addresses,
+       ``STATUS`` writes, and the saturation of ``DROP_COUNT`` and its clear by
+       a core reset.
+     - none
+     - Request and result ports, APB port, Registers
+   * - ``core_reset``
+     - ``rst_n`` pulses of 1, 2, 9 and 300 cycles in traffic, checked at every
+       edge and followed by a lookup of every stored entry, the clear of every
+       way memory, the first request at R + 3, commands during reset and clear,
+       a reset between the rows of one slot, and a held way write dropped by a
+       reset.
+     - 5, 7
+     - Core reset, Status, Commands
+   * - ``apb_reset``
+     - ``presetn`` in mid-traffic, a transfer in the first cycle after
+       ``presetn`` rises, ``presetn`` in every phase of the command handshake,
+       and ``presetn`` while a way write waits for the key bus.
+     - 6, 7, B
+     - APB reset, Status
+   * - ``sensor``
+     - Conversions with several trims, a start without enable, a one-cycle
+       ``presetn`` while enabled, while a control write crosses and during a
+       conversion.
+     - C
+     - Sensor, APB reset
+   * - ``random +seed=1``, ``random +seed=2``
+     - Random updates and register reads, slots with bad parity and their
+       repair, ``presetn`` pulses, conversions and core resets in traffic.
+     - none
+     - all
+
+Four parts of the ``priority`` and ``core_reset`` runs test structure that
+random tables reach only by chance.
+
+- A key one bit away from a stored key has another CRC, so it never reads the
+  bucket of that key. Each slot of each way is therefore hit by a random (S,G)
+  key and by its complement, with complementary results, and by a (\*,G) key.
+  This shows both values of every key bit and result bit in every slot.
+- One key is held in all four slots of a bucket in each way, and its valid bits
+  are stepped so that each slot is once the only hit below a higher hit.
+- Software may place a key in any bucket. Every slot of the probe's bucket in
+  each way holds the probe key with one bit changed, for each of the 265 bits in
+  turn, and the lookup must miss. Then each slot of each way in turn holds the
+  probe key, and the parity bit of each of its groups is flipped alone, so that
+  the slot must neither hit nor hide the error.
+- Before a core reset, one bucket in each way is filled with rows whose group 0
+  has bad parity, and keys are looked up in the eight buckets one address bit
+  away. After the reset and clear the bad bucket must read clean.
+
+Coverage
+--------
+
+Line and branch coverage is measured by the sign-off coverage check over all
+twelve runs together (``signoff run signoff/mfib.toml --only coverage``). No
+line or branch is excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+   * - lines
+     - 100% (455 of 455)
+   * - branches
+     - 100% (175 of 175)
+
+Mutants
+-------
+
+The bars are 26 of 30 drawn mutants and 14 of 20 in control logic. The way
+level draws its mutants from ``mfib_way`` and the modules below it and places
+each one in all four ways of the top. The table gives the mutants caught in the
+default draw and in seeds 1 to 3. Every survivor is listed in the last section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - All
+     - Control
+   * - ``mfib``
+     - default
+     - 30 of 30
+     - 18 of 20
+   * - ``mfib``
+     - seed 1
+     - 30 of 30
+     - 19 of 20
+   * - ``mfib``
+     - seed 2
+     - 29 of 30
+     - 19 of 20
+   * - ``mfib``
+     - seed 3
+     - 27 of 30
+     - 18 of 20
+   * - ``mfib_way``
+     - default
+     - 29 of 30
+     - 16 of 20
+   * - ``mfib_way``
+     - seed 1
+     - 28 of 30
+     - 19 of 20
+   * - ``mfib_way``
+     - seed 2
+     - 29 of 30
+     - 18 of 20
+   * - ``mfib_way``
+     - seed 3
+     - 28 of 30
+     - 20 of 20
+
+Run time
+--------
+
+The twelve runs take about 21 s together in the sign-off build on a loaded
+machine, against a limit of 40 s. The ``priority`` run takes about 10 s of
+this, nearly all of it in the near-miss part, which writes about 4,500 rows
+through the staging registers. ``make test`` takes about 55 s.
+
+Survivors that no test can reveal
+---------------------------------
+
+The mutants below survive every draw in which they appear. Each changes the
+design only where no port of the top can show it, or only in timing that
+*Interface* does not give, so no check written from it can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - ``mfib_way``: ``key_valid`` stuck at 1 in ``probe``, ``probe_read``
+       stuck at 1, ``probe_bucket`` stuck at 1, ``probe`` stuck at 1 in the
+       error term of ``mfib_way_select``, ``key_valid & key_rst_n`` stuck at 1,
+       ``clearing`` stuck at 0 in ``probe``, and the reset of the result
+       register skipped
+     - These change a way's result only in cycles that carry no probe result,
+       or during the way's reset and clear. The spine takes a way result only
+       in the cycle of its own probe and gives a miss for every request
+       accepted during the clear, whatever the ways return.
+   * - ``mfib_way``: ``memory_enable`` stuck at 1, and ``clearing & key_rst_n``
+       stuck at 1 in it, and the enable of a way memory's wrapper stuck at 1
+     - These add reads whose data nothing uses, and zero writes to row 0 during
+       the reset, which the clear repeats.
+   * - ``mfib_update_core``: ``copy | !core_rst_n`` stuck at 1, and the enable
+       of a staging word's clock gate stuck at 1
+     - The command and staging registers load in every cycle instead of at the
+       copy. Writes to them are refused while ``busy`` is set, and ``busy``
+       stays set until the core has finished, so the loaded values never
+       differ while the core uses them.
+   * - ``mfib_update_snapshot``: ``&settle`` stuck at 1, and
+       ``running | (&settle)`` stuck at 1
+     - The counter snapshot starts right after a core reset instead of 64
+       cycles later. The delay keeps the held value still while the APB side
+       may copy it, which matters only for real clock skew. In simulation every
+       copy is a value that the core held, within the 20 ``pclk`` cycles that
+       *Interface* allows.
+   * - ``mfib_sensor_if``: ``!control_acknowledge`` inverted in
+       ``control_copy``, ``control_copy`` inverted as the condition of the
+       ``sensor_enable`` load, and ``control_copy`` stuck at 1
+     - These move the ``sens_clk`` cycle in which the sensor sees enable, trim
+       and start by one or two cycles, or hold start for several cycles so
+       that conversions repeat. The codes depend on the trim alone, so
+       ``SENSOR_DATA`` reads the same. *Interface* gives no latency for the
+       control crossing and no conversion time, and does not say what a start
+       written during a running conversion does.
