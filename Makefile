@@ -62,7 +62,8 @@ way_env = RESULTS_DIR=$(way) REPORTS_DIR=$(way)/reports \
 top_env = RESULTS_DIR=$(top) REPORTS_DIR=$(top)/reports \
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE="$(TOP_SDC)" \
   ADDITIONAL_LEFS="$(way)/views/mfib_way.lef $(SENSOR_LEF)" \
-  ADDITIONAL_LIBS="$(way)/views/mfib_way_ss.lib $(SENSOR_LIB)"
+  ADDITIONAL_LIBS="$(way)/views/mfib_way_ss.lib $(SENSOR_LIB)" \
+  CTS_ARGS="$(PNR_CTS_ARGS)" REPAIR_DESIGN_ARGS="$(PNR_REPAIR_DESIGN_ARGS)"
 
 # $(call layout,ENVIRONMENT,SCRIPT,LOG)
 layout = mkdir -p $(dir $(3)) && env $(1) $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(3)
@@ -172,9 +173,10 @@ top_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 top_way_gds := $(wildcard $(way)/final.gds)
 top_empty := ^(fakeram|tvsense$(if $(top_way_gds),,|mfib_way))
 
+# The reader takes LEF paths from the DEF's folder, so they are given whole.
 $(top)/final.gds: scripts/stream_gds.py $(top)/final.def $(top_way_gds)
 	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(top)/final.def $@ \
-	  --lef $(top_lefs) --gds $(way_gds_cells) $(top_way_gds) --empty '$(top_empty)' 2>&1 | tee $(top)/logs/stream_gds.log
+	  --lef $(abspath $(top_lefs)) --gds $(way_gds_cells) $(top_way_gds) --empty '$(top_empty)' 2>&1 | tee $(top)/logs/stream_gds.log
 
 $(top)/layout.png: scripts/layout_picture.tcl $(top)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(top)/final.def IMAGE_FILE=$@ \

@@ -413,3 +413,14 @@ proc free_scan_inputs {} {
   unset_case_analysis $ports
   set_input_delay {*}[at_mean_arrival clk] -min 0 $ports
 }
+
+# Like free_scan_inputs, for a level whose chains run on several clocks.
+# Each scan input gets the hold budget of its own clock in shift, so that
+# the first flip-flop of every chain gets hold repair.
+proc free_scan_inputs_by_clock {bits_by_clock} {
+  foreach {clock bits} $bits_by_clock {
+    set ports [get_ports [lmap bit $bits {format "scan_in\[%d\]" $bit}]]
+    unset_case_analysis $ports
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $ports
+  }
+}

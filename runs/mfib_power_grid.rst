@@ -78,11 +78,20 @@ sensor keep-out, 4 um of M1 rail from the nearest M5 strap, and at the
 foot of the channel between ``u_way0`` and ``u_way1``. ``VDD_SENS`` dropped
 0.26% to the sensor's pins.
 
+Sign-off
+--------
+
+The first sign-off run of the routed top missed VSS by 0.03% at a clock
+buffer at the end of a channel row, 4.5 um of M1 rail from its next VSS
+strap. The spine's M5 straps were then set to alternate every 1.35 um, half
+the ways' pitch, as *Top routing and first sign-off runs* records. The run
+after that read 0.88% on VDD, 0.58% on VSS and 0.24% on ``VDD_SENS``.
+
 Open points
 -----------
 
-The ways' drop at the top rests on how the solver feeds a block's pins
-and on an estimated load. Splitting each supply strap of the way's
-abstract into short rectangles would spread the current as the way draws
-it. The sign-off run of the routed top gives the figures with the
-workload's power.
+In those runs the ways drew no current, because the top takes each way's
+power from the way's own sign-off run, which had not been made. With the
+estimated 60 mW a way the ways' pins read 2.1% on VDD and 2.25% on VSS, for
+the reason above. Splitting each supply strap of the way's abstract into
+short rectangles would spread the current as the way draws it.

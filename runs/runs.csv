@@ -14,3 +14,8 @@ final-1,mfib_way,6_final,0.071,0.000,0.011,0,0,28995,6 x 8 um strips at the read
 final-2,mfib_way,6_final,0.055,0.000,0.013,0,0,28995,scan inputs timed for hold and a buffer at every input; sign-off slack and layout checks pass (SS +0.078, FF hold +0.013)
 final-2-full,mfib_way,6_final,0.078,0.000,0.013,0,0,28995,whole sign-off run: 25 checks pass; drc V1.S.3 (31 in 60 of 300 windows) and IR drop (VDD 0.84% and VSS 0.59% against 0.5%) fail on the grid's M1 rails and via stacks
 pdn-m2-trial,mfib_way,5_1_grt,,,,56,,28995,M2 follow-pin rails added to the grid in a trial copy; global route overflowed the band (M2 23 and M4 33)
+cts-1,mfib,4_cts,,,,,,224042,views of the placed way (440 fF at clk); SRAM clocks joined to leaves after the tree 27 to 141 ps late; stopped at the balance check
+cts-2,mfib,4_cts,0.058,0.000,0.020,,,224042,routed way's views; a branch buffer at each SRAM clock pin; 1601 hold buffers
+route-1,mfib,6_final,0.110,0.000,0.012,0,0,224042,filler cells only (2.8 million); sign-off: VSS drop 1.53%; shift hold -0.022 at scan_in[20]; scan_en slew; 4 bare ports
+route-2,mfib,6_final,0.088,0.000,0.013,0,0,224042,spine M5 straps every 1.35 um; decap fill before routing; scan inputs timed for hold; sign-off: 5 bare APB ports
+route-3,mfib,6_final,0.090,0.000,0.012,0,0,224042,placement's port buffers kept; sign-off slack electrical clocks placement macros grid routing ir pass; ways draw no current yet

@@ -5,8 +5,9 @@ set bitmap_master fakeram7_64x256
 set way_master mfib_way
 set sensor_master tvsense
 
-# The way's abstract and timing view, and the sensor's views, come in
-# through the environment.
+# The way's abstract and timing views, and the sensor's views, come in
+# through the environment, named for the slow corner. Other corners read
+# the files of the same name for their own corner.
 proc block_lefs {} {
   global trie_master bitmap_master
   return [concat [lindex [sram_views [list $trie_master $bitmap_master]] 0] $::env(ADDITIONAL_LEFS)]
@@ -14,7 +15,8 @@ proc block_lefs {} {
 
 proc block_libraries {corner} {
   global trie_master bitmap_master
-  return [concat [lindex [sram_views [list $trie_master $bitmap_master]] 1] $::env(ADDITIONAL_LIBS)]
+  set views [lmap file $::env(ADDITIONAL_LIBS) {regsub {_ss\.lib$} $file "_[string tolower $corner].lib"}]
+  return [concat [lindex [sram_views [list $trie_master $bitmap_master]] 1] $views]
 }
 
 # floorplan
@@ -31,3 +33,12 @@ set power_layers {M1 M5 M8 M9}
 
 # placement
 set PLACE_DENSITY 0.60
+
+# scan
+# Bits 0 to 19 pass through the ways' chains, 20 to 25 are the spine's core
+# chains, 26 the APB chain and 27 the sensor chain.
+set core_scan_bits {}
+for {set bit 0} {$bit < 26} {incr bit} {
+  lappend core_scan_bits $bit
+}
+set scan_in_clocks [list clk $core_scan_bits pclk 26 sens_clk 27]

@@ -1,0 +1,121 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/mfib/setup.tcl
+
+open_stage 3_place {SS FF}
+free_scan_inputs_by_clock $scan_in_clocks
+
+# Clock wires are estimated as M5, whose resistance is about a third of
+# what the platform assumes for clock nets.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# port buffers
+# Every input that switches must meet a buffer before any logic or
+# register. Repair takes out buffers that gain no time, so the buffers that
+# placement left at the ports are kept, and a port that meets logic gets a
+# buffer of its own.
+set block [ord::get_db_block]
+set port_buffers 0
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} {
+    continue
+  }
+  set net [$port getNet]
+  set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffers [lmap inst $loads {expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  if {[llength $buffers] == [llength $loads]} {
+    foreach inst $buffers {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    continue
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    -location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]] \
+    -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "cts: $port_buffers port buffers"
+detailed_placement
+
+# Placement leaves long nets unbuffered. The scan enable is held by case
+# analysis here, and is buffered all the same, since shift mode uses it.
+repair_design {*}[router_options repair_design]
+
+# sram clock pins
+# The tree builder would put the SRAMs on one macro tree with the ways,
+# which it balances to the ways' registers, not to their pins. Each SRAM
+# clock pin is moved onto a buffer of its own beside the pin instead, so
+# that the builder hangs it on the register tree like a flip-flop and
+# balances the branch behind it.
+set srams [concat [instances_of $trie_master] [instances_of $bitmap_master]]
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1.0 : 1.0}]
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+    -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"] \
+    -location [list [expr {[microns $x] + $side}] [microns $y]] \
+    -buffer_name sram_clock -net_name sram_clock]
+  set_dont_touch $buffer
+}
+detailed_placement
+
+# way insertion delay
+# The tree builder takes each way's insertion delay from its timing view,
+# so the way's clock pin is reached early by that much.
+foreach corner {SS FF} {
+  puts [format "cts: %s, way insertion delay %.1f" $corner [clock_tree_path $way_master $corner]]
+}
+
+# trees
+# clk drives about 2,300 scan flip-flops behind 38 clock gates and the
+# four way pins, pclk 370 flip-flops from the west edge and sens_clk the
+# sensor and its 35 flip-flops at the spine centre. Each gets a tree of its
+# own from its port, of buffers, so that every tree net has the polarity
+# of its port.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -apply_ndr half \
+  {*}[router_options cts]
+
+# budgets after the tree
+# The port delays now count from the registers' mean clock arrival, which
+# the constraints measure once the tree is built.
+set ::clock_tree_built 1
+foreach file $::env(SDC_FILE) {
+  read_constraints $file
+}
+free_scan_inputs_by_clock $scan_in_clocks
+estimate_parasitics -placement
+
+# The ways' registers must come within 45 ps of the spine's, the spread
+# allowed between the clock pins of neighbouring ways, and the SRAMs within
+# 25 ps.
+report_clock_balance $way_master [list $trie_master $bitmap_master] 45 25
+report_clock_skew -digits 1
+
+# repair at both corners
+# The hold buffers of the platform (HB*) are barred with the other weak
+# cells, and freed here because they give most delay for their area. The
+# sensor's inputs ask 0.5 ns of hold against flip-flops on its own clock
+# edge, which the hold repair makes up with delay cells.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+detailed_placement
+check_placement
+
+write_timing_summary 4_cts
+save_stage 4_cts
