@@ -688,15 +688,17 @@ plan puts no path deeper than 15 gate levels, inside about 20 levels a cycle.
 Status
 ------
 
-The figures in this manual are derived by hand from the plan, the kit views and
-the estimates above. The first synthesis and placement of both levels are
-recorded in the run records (First synthesis, First placement). There the
-trie step was the first path to miss at the top, because synthesis built the
-sum of base and stride as a ripple of full adders, and a synthesis margin on
-the core clock mended it. The way placed at 54.8% utilization. These runs
-are planned and have not been done at the time of writing.
+The RTL is frozen at commit 732e7a2, after the bench found trie and bitmap
+writes overtaking lookups and the cleared bit set again after a short APB
+reset, and after the first layouts of both levels called for no RTL change
+(the spine's slow trie step was mended in synthesis, and the sensor's input
+hold by hold repair). From the freeze on an RTL change needs a reason from
+a report, a review or a failing test, and coverage runs in CI.
 
-* The global route of the way, with its congestion map.
-* Signoff IR at the top.
-* A timing run with a clock tree and extracted parasitics that confirms the
-  memory read paths.
+The figures in this manual are derived by hand from the plan, the kit views
+and the estimates above. The runs since are recorded in the run records:
+the first synthesis and placement of both levels, the clock trees, routing,
+power grids and sign-off runs. There the trie step was the first path to
+miss at the top, because synthesis built the sum of base and stride as a
+ripple of full adders, and a synthesis margin on the core clock mended it.
+The memory read paths were met after extraction at both levels.
