@@ -50,7 +50,7 @@ A slot spans three memories, and two memories hold parts of two slots.
    * - Slot
      - Memories
      - Valid bit in memory
-     - Row shared with
+     - Row also holding
    * - 0
      - 0, 1, 2
      - 0

@@ -374,12 +374,13 @@ W = 141 um and 319 um at W = 169 um. The spine holds seven memories of
 5,769 um2 in all and about 11,000 cells, and has spare area.
 
 The memories stand in two rows of five columns. Memory ``m`` is in column
-``m`` div 2, in the north row for even ``m``. All pins of a memory are on one
-vertical edge on M4, with the read pins in the lower part of that edge. The
-north row is upright and the south row is flipped, and both rows read toward
-the band between them. Column 0 alone faces a channel along the near edge.
-Columns 1 and 2, and columns 3 and 4, face each other across two wider
-channels, which serve twice the memories.
+``m`` div 2, counted from the far edge, in the north row for even ``m``. All
+pins of a memory are on one vertical edge on M4, with the read pins in the
+lower part of that edge. The north row is upright and the south row is
+flipped, and both rows read toward the band between them. Columns 0 and 1,
+and columns 2 and 3, face each other across two channels of equal width,
+which serve four memories each. Column 4 alone faces a narrower channel
+along the near edge.
 
 .. list-table::
    :header-rows: 1
@@ -387,21 +388,21 @@ channels, which serve twice the memories.
    * - Channel
      - Memories
      - Key bits held
+   * - far
+     - 0 to 3
+     - 265
+   * - middle
+     - 4 to 7
+     - 265
    * - near edge
-     - 0, 1
-     - 247
-   * - first shared
-     - 2 to 5
-     - 265
-   * - second shared
-     - 6 to 9
-     - 265
+     - 8, 9
+     - 204
 
 Each channel holds the bucket registers of its memories, their compares and
-parity trees, and both delayed copies of the key bits that its memories hold.
-The copies are taken from the forward key where it passes the channel. Only
-per-group match and parity bits, valid bits and result fields travel from the
-channels to the band.
+parity trees, and the second delayed copy of the key bits that its memories
+hold. The first delayed copy is one register in the band. Only per-group
+match and parity bits, valid bits and result fields travel from the channels
+to the band.
 
 M1 to M4 are blocked over the memories, and below M5 the band is the only path
 across the way. It runs east to west and holds the key register at the near
