@@ -424,3 +424,37 @@ proc free_scan_inputs_by_clock {bits_by_clock} {
     set_input_delay {*}[at_mean_arrival $clock] -min 0 $ports
   }
 }
+
+# The deck counts a V1 cut as capped only where M2 runs more than 5 nm past
+# it, and keeps uncapped cuts 30 nm apart corner to corner. A grid stack's
+# M2 ends exactly 5 nm past its outer cuts, so each V1 array of the supply
+# nets gets an M2 patch that reaches cap microns beyond its cuts.
+proc cap_supply_vias {nets cap} {
+  set block [ord::get_db_block]
+  set reach [dbu $cap]
+  set count 0
+  foreach name $nets {
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![$via hasParams] || [[$via getBottomLayer] getName] ne "M1"} {
+          continue
+        }
+        set params [$via getViaParams]
+        set columns [$params getNumCutCols]
+        set rows [$params getNumCutRows]
+        set half_width [expr {($columns * [$params getXCutSize] + ($columns - 1) * [$params getXCutSpacing]) / 2}]
+        set half_height [expr {($rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]) / 2}]
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $wire [$via getTopLayer] \
+          [expr {$x - $half_width - $reach}] [expr {$y - $half_height}] \
+          [expr {$x + $half_width + $reach}] [expr {$y + $half_height}] STRIPE
+        incr count
+      }
+    }
+  }
+  puts "pdn: $count V1 arrays capped"
+}

@@ -19,3 +19,10 @@ cts-2,mfib,4_cts,0.058,0.000,0.020,,,224042,routed way's views; a branch buffer 
 route-1,mfib,6_final,0.110,0.000,0.012,0,0,224042,filler cells only (2.8 million); sign-off: VSS drop 1.53%; shift hold -0.022 at scan_in[20]; scan_en slew; 4 bare ports
 route-2,mfib,6_final,0.088,0.000,0.013,0,0,224042,spine M5 straps every 1.35 um; decap fill before routing; scan inputs timed for hold; sign-off: 5 bare APB ports
 route-3,mfib,6_final,0.090,0.000,0.012,0,0,224042,placement's port buffers kept; sign-off slack electrical clocks placement macros grid routing ir pass; ways draw no current yet
+pdn-2,mfib_way,5_route,0.033,0.000,0.016,0,163,28995,M5 straps of each net every 2.208 um and M2 end caps on the grid's V1 arrays; estimated drop 2.5 mV; detailed route stalled at the mouth of channel B
+pdn-3,mfib_way,5_route,0.029,0.000,0.016,0,60,28995,as pdn-2 with the stacks left out of the read-pin corners; stalled
+pdn-4,mfib_way,5_route,0.028,0.000,0.015,0,70,28995,as pdn-2 with the straps shifted off the pin edge of channel B; stalled
+pdn-5,mfib_way,5_route,0.054,0.000,0.015,0,1,28995,each net every 2.688 um; estimated drop 3.9 mV at the channel row ends; 1 violation left after 18 min
+pdn-6,mfib_way,6_final,0.037,0.000,0.014,0,0,28995,the 5.4 um grid with M2 end caps routes clean; estimated drop 8.6 mV at the channel row ends
+pdn-7,mfib_way,6_final,0.090,0.000,0.013,0,0,28995,each net every 3.648 um and straps at the channel row ends; estimated drop 2.5 mV
+pdn-8,mfib_way,6_final,0.070,0.000,0.015,0,0,28995,each net every 3.264 um and straps at the channel row ends; estimated drop 2.3 mV; taken

@@ -1,0 +1,138 @@
+Way power grid
+==============
+
+The whole sign-off run of the routed way failed two checks that both come
+from the grid, the static drop and the rule V1.S.3 of the DRC deck.
+
+.. code-block:: text
+
+   FAIL  ir    fail drop/VDD: 0.84029 % (at most 0.5), 5.88 mV at _10901_ (40.338, 0.54)
+               fail drop/VSS: 0.58714 % (at most 0.5), 4.11 mV at clkbuf_leaf_5_clk (63.666, 100.71)
+   FAIL  drc   fail rule/V1.S.3: 31 of 'Min. corner-to-corner spacing between two V1
+               instances—both without a 5 nm M2 end-cap : 30nm' at (79.64, 107.48) ...
+
+The grid had M1 rails and M5 straps 0.12 um wide, each net every 5.4 um,
+joined by an M1 to M5 via stack wherever a strap crosses a rail of its net.
+The limit is 0.5% of 0.7 V, which is 3.5 mV.
+
+Drop
+----
+
+The check feeds each net over its M5 pins, so the straps carry no drop. The
+voltage and current files of the run show that the SRAM supply pins lose
+0.7 mV on either net, and that the worst cells lose almost all of their drop
+in the M1 rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst cell, part of the path
+     - VDD
+     - VSS
+   * - via stack, found by setting the cut resistance near zero
+     - 0.5 mV
+     - 0.7 mV
+   * - M1 rail
+     - 5.4 mV
+     - 3.4 mV
+
+An 18 nm M1 rail has 70 ohm a micron. The worst VDD cell stands at the east
+end of a bottom row in channel A, next to the SRAM clock buffer of its
+column (15 uW). The row ends 1 um short of the SRAM, the next VDD strap lies
+over the SRAM, and the rail is fed from one side only, from a stack 3.9 um
+away. The worst VSS cell is a leaf clock buffer of 18 uW in the band, halfway
+between two VSS stacks 5.4 um apart. Every cell over 3 mV lay either at a
+rail end fed from one side (the channel row ends and the port buffers at the
+east edge) or between two stacks in the band, and most were clock buffers.
+
+V1.S.3
+------
+
+The deck counts a V1 cut as capped only where M2 runs more than 5 nm past
+it, and holds two uncapped cuts 30 nm apart corner to corner. The stack's
+own V1 array stops M2 2 nm past its outer cuts and the V2 pad above it
+5 nm past them, so every grid cut counted as uncapped. The router's vias
+and the V1 of the scan flip-flops stood 27.2 to 27.7 nm from them. Between a
+capped and an uncapped cut the deck asks for 27 nm.
+
+Trials
+------
+
+Each trial rebuilt the way from its floorplan in a copy of the stage folder.
+The drops are the router's own analysis with the instance powers of the last
+whole run. A clock buffer that a trial named anew took the largest power of
+its cell in that run, so these drops are estimates. The figures of the first
+row are on the routed way of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps of each net every
+     - Drop VDD / VSS
+     - Router violations left
+     - Detailed route
+   * - 5.4 um, as before
+     - 6.0 / 4.2 mV
+     - 0
+     - 2.3 min
+   * - 5.4 um with M2 end caps, rebuilt
+     - 8.6 / 3.9 mV
+     - 0
+     - 5.8 min
+   * - 2.208 um
+     - 2.5 / 2.5 mV
+     - 163
+     - 13 min, stalled
+   * - 2.208 um, stacks left out of the read-pin corners
+     -
+     - 60
+     - 17 min, stalled
+   * - 2.208 um, shifted off the pin edge of channel B
+     -
+     - 70
+     - 11 min, stalled
+   * - 2.688 um
+     - 3.9 / 3.6 mV
+     - 1
+     - 18 min, stalled
+   * - 3.648 um, with row-end straps
+     - 2.3 / 2.5 mV
+     - 0
+     - 6.4 min
+   * - 3.264 um, with row-end straps
+     - 2.1 / 2.3 mV
+     - 0
+     - 5.8 min
+
+The same grid as before drops from 6.0 to 8.6 mV on a rebuild, because the
+SRAM clock buffers landed at other row ends. Every denser uniform grid left
+the detailed route stalled at the mouth of channel B, where the band already
+holds the densest wiring, and each stack column takes three M3 tracks there.
+M2 follow-pin rails had overflowed the band at global route before, and
+were not tried again.
+
+Grid
+----
+
+The M5 straps now alternate between VDD and VSS every 1.632 um, each net
+every 3.264 um, with their left edges on multiples of the M5 pitch, where
+each takes three tracks. Each end of a channel row gets a strap of each net
+within 0.9 um, unless a regular strap already stands there. These nine
+row-end straps feed the channel rows alone. Their stacks in the band are
+taken out after the grid is built, because they would stand at the read-pin
+corners. Every V1 array of the grid gets an M2 patch that reaches 9 nm past
+its outer cuts, which makes its cuts capped. The straps are still the
+block's supply pins on M5, and they cross every SRAM five times for each net.
+
+Whole run
+---------
+
+RESULTS
+
+Not checked
+-----------
+
+The deck ran on a sample of the windows, as before. The drops rest on the
+estimated SRAM load and on the typical-only SRAM views, and are estimates.
+The top's own grid in the spine uses the same via stack and has not been
+changed here.
