@@ -78,8 +78,8 @@ fixes. Bench tests are runs of the top-level testbench, selected with
      - minor
      - The band is 30 um high, the delayed key copies stand in the channels,
        and edge pins alternate between M2 and M4.
-     - global route of the way at its first placement, with the congestion
-       map (planned, not done)
+     - global route of the way with its congestion map (Way routing: no
+       overflow, M2 19%, M3 21%, M4 25%, M5 10%)
    * - 9
      - With one feed point per bump at a 50 um pitch, the memories of the ways
        alone give about 1.6% drop at the top, against a share of 1.5%.
@@ -87,13 +87,16 @@ fixes. Bench tests are runs of the top-level testbench, selected with
      - Each bump is entered as the feed points under its 16 um pad, which
        gives about 1.0 to 1.2%. The pitch over the ways falls to 40 um if that
        is not enough.
-     - signoff IR at the top (planned, not done)
+     - the sign-off drop check at the top (Top power grid: 0.88% VDD and
+       0.58% VSS with the ways drawing no current; the run with the ways'
+       own current has not been done)
    * - 10
      - With 4,000 um2 of cells a 170 x 190 um way is at 55.9%, and the clock
        tree and repair add 8 to 24% of cell area.
      - minor
      - The width of the way is computed from the synthesized cell area at 54%.
-     - utilization script after the first placement (planned, not done)
+     - ``make check-targets`` and the way's sign-off placement figures (55.4%
+       on the routed way)
    * - 11
      - A bitmap write needs 256 data bits, 6 row bits and a table select, more
        than the key bus carries.
