@@ -127,7 +127,45 @@ block's supply pins on M5, and they cross every SRAM five times for each net.
 Whole run
 ---------
 
-RESULTS
+The whole sign-off run of the rebuilt way (``build/mfib_way/signoff_full``)
+passed 28 checks and failed two.
+
+.. code-block:: text
+
+   PASS  ir    drop/VDD: 0.27686 % (at most 0.5), 1.94 mV at clkbuf_leaf_0_clk (37.26, 93.96)
+               drop/VSS: 0.33714 % (at most 0.5), 2.36 mV at clkbuf_0_clk (81.756, 102.33)
+   PASS  drc   ran 258 rules; 0 markers beyond the stock ones, 60 of 300 windows
+   FAIL  electrical  slew/func/SS: 1 pins over; worst channel_feed3391/A 0.3548 ns (at most 0.32)
+   ERROR record      runs/signoff.csv has no row for mfib_way
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - drop VDD
+     - 0.84%
+     - 0.28%
+   * - drop VSS
+     - 0.59%
+     - 0.34%
+   * - V1.S.3 markers in the sampled windows
+     - 31
+     - 0
+   * - setup WNS at SS
+     - +78 ps
+     - +88 ps
+   * - hold WNS at FF
+     - +13 ps
+     - +13 ps
+   * - utilization
+     - 55.4%
+     - 55.4%
+
+The slew miss is the input of one channel feed buffer, whose driver is left
+weak by repair at the slow corner; it passes at TT and FF. It and the
+record row are listed as pending.
 
 Not checked
 -----------
