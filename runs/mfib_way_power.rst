@@ -128,7 +128,7 @@ Whole run
 ---------
 
 The whole sign-off run of the rebuilt way (``build/mfib_way/signoff_full``)
-passed 28 checks and failed two.
+passed 26 checks, found nothing to judge in six, and failed two.
 
 .. code-block:: text
 

@@ -139,6 +139,10 @@ add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# The spine's M1 to M5 stacks are those of the way, and their V1 arrays get
+# the same M2 end caps.
+cap_supply_vias {VDD VSS} 0.009
+
 # feed points
 # Each bump feeds the M9 straps of its net under its 16 um pad, at the
 # pad's centre line and 6 um either side of it. The points go to the drop
