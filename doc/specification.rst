@@ -510,15 +510,20 @@ Power
 -----
 
 A way routes signals on M1 to M5. Its grid has M1 rails on the cell rows and M5
-straps 0.12 um wide that alternate between ``VDD`` and ``VSS`` every 2.7 um. The
-straps cross the memories, whose M4 supply stripes run across the full width of
-each macro, and they are also the supply pins of the way.
+straps 0.12 um wide that alternate between ``VDD`` and ``VSS`` every 1.632 um,
+each net every 3.264 um, with a strap of each net at both ends of every channel
+row. The rails lose most of the drop, at 70 ohm a micron, so they are fed at
+short intervals and from both ends. Each V1 array of the grid carries an M2
+end cap, which the deck's rule V1.S.3 asks for. The straps cross the
+memories, whose M4 supply stripes run across the full width of each macro,
+and they are also the supply pins of the way.
 
 The top routes signals on M1 to M7, and M8 and M9 carry only power. ``VDD`` and
 ``VSS`` bumps stand on a 50 um grid for each rail, with the ``VSS`` grid offset
 by 25 um in x. Each bump is entered into the IR analysis as the feed points
-under its 16 um pad. M9 straps run north to south under each bump column, and
-M8 straps run east to west every 25 um, alternating between the rails. Via
+under its 16 um pad. M9 straps run north to south under each bump column, seven
+2 um straps at a 3 um pitch, and M8 straps 2 um wide run east to west,
+alternating between the rails every 3 um. Via
 stacks take the mesh down to the M5 straps of the ways and to the grid of the
 spine. The bump positions are given in *Integration notes*, section Bumps.
 

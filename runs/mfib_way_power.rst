@@ -122,7 +122,8 @@ row-end straps feed the channel rows alone. Their stacks in the band are
 taken out after the grid is built, because they would stand at the read-pin
 corners. Every V1 array of the grid gets an M2 patch that reaches 9 nm past
 its outer cuts, which makes its cuts capped. The straps are still the
-block's supply pins on M5, and they cross every SRAM five times for each net.
+block's supply pins on M5, 98 of them against 54 before, and they cross
+every SRAM five times for each net.
 
 Whole run
 ---------
@@ -163,9 +164,19 @@ passed 26 checks, found nothing to judge in six, and failed two.
      - 55.4%
      - 55.4%
 
-The slew miss is the input of one channel feed buffer, whose driver is left
-weak by repair at the slow corner; it passes at TT and FF. It and the
-record row are listed as pending.
+The slew miss is the input net of one channel feed buffer, and it passes at
+TT and FF. The detailed router took that net from the south edge of the band
+up and down over the SRAMs on M5 and through the die margin below the south
+row, 292 um for a span of 105 um, while repair had judged it on a global route
+along the band. The flow reads no slew after detailed routing. The trial with
+the old pitch and end caps showed the same kind of detour (0.435 ns at
+``probe_key[31]`` in the flow's own extraction), so it is not bound to the new
+pitch. A rebuild with every regular strap 0.144 um further west, which keeps
+them at least 0.65 um from the SRAM pin edges on the channel side, routed that
+net along the band. Its worst slew was 0.306 ns in the flow's own extraction,
+its estimated drop 2.4 mV on VDD and 2.7 mV on VSS, and eight windows of the
+deck held no marker beyond the stock ones. That build was not taken. The slew
+pin and the record row are listed as pending.
 
 Not checked
 -----------

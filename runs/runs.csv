@@ -26,3 +26,6 @@ pdn-5,mfib_way,5_route,0.054,0.000,0.015,0,1,28995,each net every 2.688 um; esti
 pdn-6,mfib_way,6_final,0.037,0.000,0.014,0,0,28995,the 5.4 um grid with M2 end caps routes clean; estimated drop 8.6 mV at the channel row ends
 pdn-7,mfib_way,6_final,0.090,0.000,0.013,0,0,28995,each net every 3.648 um and straps at the channel row ends; estimated drop 2.5 mV
 pdn-8,mfib_way,6_final,0.070,0.000,0.015,0,0,28995,each net every 3.264 um and straps at the channel row ends; estimated drop 2.3 mV; taken
+final-3,mfib_way,6_final,0.070,0.000,0.015,0,0,28995,grid of pdn-8 built in the way's own folder; one input of a channel feed detoured 292 um through the die margin below the south SRAM row
+final-3-full,mfib_way,6_final,0.088,0.000,0.013,0,0,28995,whole sign-off run: ir (VDD 0.28% and VSS 0.34%) and drc pass; electrical fails on that pin (0.355 ns against 0.32 at SS); no record row
+pdn-9,mfib_way,6_final,0.056,0.000,0.014,0,0,28995,as final-3 with the regular straps 0.144 um further west; no detour and worst slew 0.306 ns in the flow's extraction; estimated drop 2.7 mV; not taken
