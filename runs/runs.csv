@@ -29,3 +29,7 @@ pdn-8,mfib_way,6_final,0.070,0.000,0.015,0,0,28995,each net every 3.264 um and s
 final-3,mfib_way,6_final,0.070,0.000,0.015,0,0,28995,grid of pdn-8 built in the way's own folder; one input of a channel feed detoured 292 um through the die margin below the south SRAM row
 final-3-full,mfib_way,6_final,0.088,0.000,0.013,0,0,28995,whole sign-off run: ir (VDD 0.28% and VSS 0.34%) and drc pass; electrical fails on that pin (0.355 ns against 0.32 at SS); no record row
 pdn-9,mfib_way,6_final,0.056,0.000,0.014,0,0,28995,as final-3 with the regular straps 0.144 um further west; no detour and worst slew 0.306 ns in the flow's extraction; estimated drop 2.7 mV; not taken
+ir-1,mfib,6_final,,,,,,224042,route-3 layout with the way's straps written as landing pieces and each way at 63.46 mW: sign-off drop VDD 0.88% and VSS 0.58%; ways' pins 0.14% and 0.19% (2.20% and 2.37% estimated with whole straps)
+decks-1,mfib,6_final,,,,,83,224042,drc and lvs of route-3 with one copy of each cell in the GDS (237 cells for 355): lvs passes; V1.S.3 at 66 spine grid cuts and 17 in the old way GDS in 467 of 2332 windows
+route-4,mfib,6_final,0.105,0.000,0.012,0,0,224042,rebuilt on the reworked way and its landing-piece abstract; spine V1 arrays capped like the way's
+route-4-full,mfib,6_final,0.115,0.000,0.010,0,0,224042,whole sign-off run: 28 checks pass; drop VDD 0.54% VSS 0.48% VDD_SENS 0.24% with each way at 63.39 mW; levels (no passing run of the way) and record open
