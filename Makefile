@@ -25,7 +25,7 @@ corners := ss tt ff
 way_views := $(way)/views/mfib_way.lef $(foreach corner,$(corners),$(way)/views/mfib_way_$(corner).lib)
 
 .PHONY: all place way-place top-place way-views FORCE
-.PHONY: way-cts way-route way-final way-picture
+.PHONY: way-cts way-route way-eco way-final way-picture
 .PHONY: top-cts top-route top-final top-picture
 .PHONY: check-floorplan check-way-floorplan check-top-floorplan test-check-floorplan
 
@@ -35,6 +35,7 @@ place: way-place way-views top-place
 way-place: $(way)/3_place.odb
 way-cts: $(way)/4_cts.odb
 way-route: $(way)/5_route.odb
+way-eco: $(way)/5_eco.odb
 way-final: $(way)/final.gds
 way-picture: $(way)/layout.png
 top-place: $(top)/3_place.odb
@@ -92,7 +93,12 @@ $(way)/5_route.sum: $(way_common) flow/mfib_way/route.tcl $(way)/4_cts.odb
 $(way)/5_route.odb: $(way)/5_route.sum
 	$(call layout,$(way_env),flow/mfib_way/route.tcl,$(way)/logs/5_route.log)
 
-$(way)/6_final.sum: $(way_common) flow/mfib_way/final.tcl $(way)/5_route.odb
+# engineering change on the routed way: slew misses of the extracted wires
+$(way)/5_eco.sum: $(way_common) flow/eco.tcl flow/mfib_way/eco.tcl $(way)/5_route.odb
+$(way)/5_eco.odb: $(way)/5_eco.sum
+	$(call layout,$(way_env),flow/mfib_way/eco.tcl,$(way)/logs/5_eco.log)
+
+$(way)/6_final.sum: $(way_common) flow/mfib_way/final.tcl $(way)/5_eco.odb
 $(way)/6_final.odb $(way)/final.def $(way)/final.v $(way)/final.spef &: $(way)/6_final.sum
 	$(call layout,$(way_env),flow/mfib_way/final.tcl,$(way)/logs/6_final.log)
 
@@ -163,6 +169,21 @@ $(top)/5_route.odb: $(top)/5_route.sum
 $(top)/6_final.sum: $(top_late) flow/mfib/final.tcl $(top)/5_route.odb $(top)/power_sources.txt
 $(top)/6_final.odb $(top)/final.def $(top)/final.v $(top)/final.spef &: $(top)/6_final.sum
 	$(call layout,$(top_env),flow/mfib/final.tcl,$(top)/logs/6_final.log)
+
+# hand-off views of the routed top, each corner in a session of its own
+TOP_VIEW_SDC ?= constraints/mfib_func.sdc
+top_views := $(top)/views/mfib.lef $(foreach corner,$(corners),$(top)/views/mfib_$(corner).lib)
+.PHONY: top-views
+top-views: $(top_views)
+
+$(top)/views/mfib.sum: $(top_late) flow/mfib/abstract.tcl $(top)/6_final.odb
+$(top)/views/mfib.lef: $(top)/views/mfib.sum
+	$(call layout,$(top_env),flow/mfib/abstract.tcl,$(top)/logs/abstract.log)
+
+$(foreach corner,$(corners),$(top)/views/mfib_$(corner).sum): $(top_late) \
+  $(SENSOR_LIB:_ss.lib=_tt.lib) flow/mfib/timing_model.tcl $(top)/6_final.odb $(top)/final.spef
+$(top)/views/mfib_%.lib: $(top)/views/mfib_%.sum
+	$(call layout,$(top_env) SDC_FILE="$(TOP_VIEW_SDC)" CORNER=$*,flow/mfib/timing_model.tcl,$(top)/logs/timing_model_$*.log)
 
 # The way's own GDS is merged in once it has been streamed. The sensor and
 # the kit's SRAMs have no layout, so they stay empty cells.
@@ -240,19 +261,21 @@ readme-picture:
 .PHONY: signoff signoff-way signoff-top
 signoff: signoff-way signoff-top scan-sim xprop-sim checks
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-way: $(way)/final.gds $(way_views)
-	signoff run signoff/mfib_way.toml -j $(NUM_CORES)
+	signoff run signoff/mfib_way.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-way $(top)/final.gds
-	signoff run signoff/mfib.toml -j $(NUM_CORES) -D way_views=$(way)/views
+	signoff run signoff/mfib.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
 
 # hand-off views of the partition and the top
 handoff_dir := build/handoff
 .PHONY: handoff
-handoff: $(way)/final.gds $(way_views) $(top)/final.gds
+handoff: $(way)/final.gds $(way_views) $(top)/final.gds $(top_views)
 	mkdir -p $(handoff_dir)/mfib_way $(handoff_dir)/mfib
 	cp $(way)/final.gds $(way)/final.v $(way)/final.spef $(way_views) $(handoff_dir)/mfib_way/
 	cp constraints/mfib_way_func.sdc constraints/mfib_way_shift.sdc constraints/mfib_way_io.sdc $(handoff_dir)/mfib_way/
-	cp $(top)/final.gds $(top)/final.v $(top)/final.spef $(handoff_dir)/mfib/
+	cp $(top)/final.gds $(top)/final.v $(top)/final.spef $(top_views) $(handoff_dir)/mfib/
 	cp constraints/mfib_func.sdc constraints/mfib_shift.sdc constraints/mfib_io.sdc $(handoff_dir)/mfib/
 	cp views/tvsense.lef views/tvsense_ss.lib views/tvsense_tt.lib views/tvsense_ff.lib $(handoff_dir)/mfib/

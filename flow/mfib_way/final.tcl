@@ -3,7 +3,7 @@ source $flow_dir/common.tcl
 source $flow_dir/mfib_way/setup.tcl
 
 set ::clock_tree_built 1
-open_stage 5_route {SS FF}
+open_stage 5_eco {SS FF}
 free_scan_inputs
 
 # fill
