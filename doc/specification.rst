@@ -708,3 +708,6 @@ power grids and sign-off runs. There the trie step was the first path to
 miss at the top, because synthesis built the sum of base and stride as a
 ripple of full adders, and a synthesis margin on the core clock mended it.
 The memory read paths were met after extraction at both levels.
+The way's last slew miss, a net that the router led over the SRAMs, was
+mended by an ECO stage on the routed way, and both levels then passed their
+whole sign-off runs (run record Both levels signed off).

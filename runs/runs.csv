@@ -33,3 +33,7 @@ ir-1,mfib,6_final,,,,,,224042,route-3 layout with the way's straps written as la
 decks-1,mfib,6_final,,,,,83,224042,drc and lvs of route-3 with one copy of each cell in the GDS (237 cells for 355): lvs passes; V1.S.3 at 66 spine grid cuts and 17 in the old way GDS in 467 of 2332 windows
 route-4,mfib,6_final,0.105,0.000,0.012,0,0,224042,rebuilt on the reworked way and its landing-piece abstract; spine V1 arrays capped like the way's
 route-4-full,mfib,6_final,0.115,0.000,0.010,0,0,224042,whole sign-off run: 28 checks pass; drop VDD 0.54% VSS 0.48% VDD_SENS 0.24% with each way at 63.39 mW; levels (no passing run of the way) and record open
+eco-1,mfib_way,5_eco,0.069,0.000,0.014,0,0,28995,load_slew4145 BUFx3 to BUFx8 and net4146 and net2106 routed again; no slew miss in the flow's extraction
+signoff-1,mfib_way,6_final,0.088,0.000,0.013,0,0,28995,whole sign-off run with --record after eco-1: SIGNOFF PASS; worst slew 0.237 ns at SS; drop VDD 0.28% VSS 0.34%; 63.40 mW
+route-5,mfib,6_final,0.089,0.000,0.015,0,0,224042,rebuilt on the way of eco-1 and its views; top hand-off abstract and timing views written
+signoff-2,mfib,6_final,0.089,0.000,0.015,0,0,224042,whole sign-off run with --record: SIGNOFF PASS; drop VDD 0.84% VSS 0.50% VDD_SENS 0.24%; 288.5 mW
