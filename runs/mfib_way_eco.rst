@@ -45,6 +45,31 @@ detour of its own. The second round routed that net again, straight at
 (25 s and under 1 s). The flow's slack after the stage, setup +69 ps at SS
 and hold +14 ps at FF, is the same as before it.
 
+The first version of the stage only sized drivers. On ``net2106`` it stopped
+with ``eco: no cell like INVx4_ASAP7_75t_R drives rebuffer2106/Y within 288.0
+ps``, which is how the rerouting of wire-bound nets came in.
+
+What the stage changed
+----------------------
+
+The way's configuration now holds the routed database before the stage
+(``5_route.def``) as the start of a ``[frozen]`` check, which keeps ports,
+logic, clock tree, placement, pins, pin order and outline, with the resized
+driver listed as its one allowed move. ``signoff run signoff/mfib_way.toml
+--only frozen`` on the way of this record:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 64 s
+           note: placement: frozen.except allows 1 changes
+   cells_added 0, cells_removed 0, cells_resized 1, cells_moved 1, nets_rerouted 257
+
+The resized BUFx8 was legalised two rows, 0.54 um, north of the BUFx3. The
+check counts 257 nets whose wires differ, against the three that the stage
+cut: the detailed router's repair passes redraw wires of neighbouring nets
+as well, and the stage reads their slew again in its next extraction, as
+the sign-off does.
+
 The strap shift tried earlier (``pdn-9`` in the run table) also removed the
 detour, but by rebuilding the way from a moved grid, with no cause that
 could be shown for the router's choice; it was not taken.

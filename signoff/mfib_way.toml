@@ -6,6 +6,14 @@ synth = "build/synth/mfib_way/synth.v"
 def = "build/mfib_way/final.def"
 gds = "build/mfib_way/final.gds"
 
+# The slew ECO on the routed way may only resize cells and route nets
+# again: the routed database before it is the start.
+[frozen]
+start = "build/mfib_way/5_route.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["load_slew4145"]
+reason = "the ECO stage resizes drivers and reroutes nets; load_slew4145 is the driver that it sized from BUFx3 to BUFx8, which legalisation moved two rows, and no other cell may move"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mfib_way_io.sdc", "constraints/mfib_way_func.sdc"]
