@@ -185,14 +185,14 @@ $(foreach corner,$(corners),$(top)/views/mfib_$(corner).sum): $(top_late) \
 $(top)/views/mfib_%.lib: $(top)/views/mfib_%.sum
 	$(call layout,$(top_env) SDC_FILE="$(TOP_VIEW_SDC)" CORNER=$*,flow/mfib/timing_model.tcl,$(top)/logs/timing_model_$*.log)
 
-# The way's own GDS is merged in once it has been streamed. The sensor and
-# the kit's SRAMs have no layout, so they stay empty cells.
+# The way's own GDS is merged in, so the way is streamed first. The sensor
+# and the kit's SRAMs have no layout, so they stay empty cells.
 top_macro_lefs := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(way)/views/mfib_way.lef $(SENSOR_LEF)
 top_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(top_macro_lefs)
-top_way_gds := $(wildcard $(way)/final.gds)
-top_empty := ^(fakeram|tvsense$(if $(top_way_gds),,|mfib_way))
+top_way_gds := $(way)/final.gds
+top_empty := ^(fakeram|tvsense)
 
 # The reader takes LEF paths from the DEF's folder, so they are given whole.
 $(top)/final.gds: scripts/stream_gds.py $(top)/final.def $(top_way_gds)
