@@ -37,3 +37,5 @@ eco-1,mfib_way,5_eco,0.069,0.000,0.014,0,0,28995,load_slew4145 BUFx3 to BUFx8 an
 signoff-1,mfib_way,6_final,0.088,0.000,0.013,0,0,28995,whole sign-off run with --record after eco-1: SIGNOFF PASS; worst slew 0.237 ns at SS; drop VDD 0.28% VSS 0.34%; 63.40 mW
 route-5,mfib,6_final,0.089,0.000,0.015,0,0,224042,rebuilt on the way of eco-1 and its views; top hand-off abstract and timing views written
 signoff-2,mfib,6_final,0.089,0.000,0.015,0,0,224042,whole sign-off run with --record: SIGNOFF PASS; drop VDD 0.84% VSS 0.50% VDD_SENS 0.24%; 288.5 mW
+rebuild-1,mfib_way,6_final,0.088,0.000,0.013,0,0,28995,make signoff from an empty build folder at aec126c: SIGNOFF PASS with frozen and record compared; figures equal to signoff-1
+rebuild-1,mfib,6_final,0.089,0.000,0.015,0,0,224042,make signoff from an empty build folder at aec126c: SIGNOFF PASS with levels and record compared; figures equal to signoff-2; scan shift and four-state simulations and make checks pass

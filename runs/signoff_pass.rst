@@ -84,8 +84,43 @@ Own checks on the final levels
 and 6.6% over the engine, the sensor's keep-out, supply, drop (0.244% from
 the run above) and interface, flat timing in both modes at SS and FF (worst
 setup +0.079 ns in func at SS, worst hold +0.014 ns at FF) and the clock
-report, whose worst offset at a partition boundary was 17.2 ps at SS against
-45.
+report, whose worst offset at a partition boundary was 21.5 ps at SS against
+45 (registers of the key path from ``u_way1`` to ``u_way0``; an earlier copy of
+this record gave 17.2 ps, the figure of the result path from ``u_way0`` to
+``u_way1``, which is not the worst).
+
+Clean rebuild
+-------------
+
+``make signoff NUM_CORES=8`` then ran on a checkout of commit aec126c with an
+empty build folder, on 8 threads, and took 51 minutes: the way to GDS in 6,
+its whole run in 11, the top to GDS in 2, its whole run in 31 (drc 1,836 s
+at ``-j 8``), then the scan shift and four-state simulations and the own
+checks. Every step passed.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+           note: placement: frozen.except allows 1 changes
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS mfib_way: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS mfib: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan shift: mfib_way, 5 chains of up to 526 flip-flops, 579 bits each
+   mfib_way: 5 passed, 0 failed
+   scan shift: mfib, 28 chains of up to 526 flip-flops, 602 bits each
+   mfib: 28 passed, 0 failed
+   xprop: mfib_way has no unknown output after reset
+   xprop: mfib has no unknown output after reset
+
+Both record checks compared the rebuilt figures with ``runs/signoff.csv`` and
+found them equal: the slacks, power, areas and wire lengths above came out
+the same to the last digit, since every stage pins its thread count. The
+flat timing and clock reports gave the figures of Own checks on the final
+levels again (worst setup +0.079 ns, worst hold +0.014 ns, worst offset at a
+partition boundary 21.5 ps at SS against 45).
 
 Not checked
 -----------
@@ -93,5 +128,5 @@ Not checked
 The notes of the Top whole sign-off run still hold: the SRAMs' and the sensor's
 timing and power views are typical only or estimates, the deck ran on a
 fifth of the windows, and lvs traced the ways' GDS to their pins. Neither run
-had a ``[[fault]]`` to plant, and neither compared a record, since each
-wrote the first one.
+had a ``[[fault]]`` to plant. The recorded runs wrote the first record; the
+clean rebuild is the first run to compare one.
