@@ -18,7 +18,10 @@ registers' mean latency of 401 ps, and the ways' registers within 14.2 ps.
 
 The same make wrote the top's hand-off abstract and its timing views, one
 corner a session. The views leave out exceptions with ``-through`` or
-``-to``, as the router warns, so they are tighter than the layout.
+``-to``, as the router warns, so they are tighter than the layout. The
+area that the Liberty views state is the timing model's own figure, from the
+cells' areas (70,621.7 um2 for the top, 15,622.3 um2 for the way), not the
+outline's; the LEF abstracts give the outlines.
 
 Top whole run
 -------------
