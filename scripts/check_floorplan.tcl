@@ -333,15 +333,17 @@ result "cells off macros" [expr {[llength $covered] == 0}] "[llength $covered] c
 
 if {$level eq "mfib_way"} {
   # utilization
-  # The core is sized at 54% from the synthesized cells. Taps and the
-  # buffers of timing-driven placement may add up to 3 points.
+  # The core is sized at 54% from the cells of the routed way, so the
+  # placed way stands below it by what the clock tree and repair add later,
+  # about 1.4 points in the routed way of run rebuild-1. Placement may read
+  # up to 2 points under the plan and half a point over it.
   set area 0.0
   foreach inst [concat $cells $macros] {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-  result "utilization" [expr {$utilization >= $CORE_UTILIZATION - 0.5 && $utilization <= $CORE_UTILIZATION + 3.0}] \
+  result "utilization" [expr {$utilization >= $CORE_UTILIZATION - 2.0 && $utilization <= $CORE_UTILIZATION + 0.5}] \
     [format "%.1f%%, planned %d%%" $utilization $CORE_UTILIZATION]
 
   # sram rows

@@ -87,13 +87,12 @@ close $counts
 
 if {$level eq "mfib_way"} {
   # utilization
-  # The floorplan sizes the core at 54% from the synthesized cells, and the
-  # flow allows 0.5 points below and 3 above for taps and the buffers of
-  # placement. Clock tree and repair buffers must stay inside that band.
+  # The floorplan sizes the core at 54% from the cells of the routed way,
+  # and the routed way must stay within half a point of it either way.
   set core [core_area]
   set utilization [expr {100.0 * ($logic_area + $tap_area + $macro_area) / $core}]
   set low [expr {$CORE_UTILIZATION - 0.5}]
-  set high [expr {$CORE_UTILIZATION + 3.0}]
+  set high [expr {$CORE_UTILIZATION + 0.5}]
   result "utilization" [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.2f%% of %.0f um2, planned %d%%, allowed %.1f%% to %.1f%%" $utilization $core $CORE_UTILIZATION $low $high]
 }

@@ -20,14 +20,15 @@ lassign [site_size $site] site_width row_height
 
 # core size
 # Two SRAM rows and the band set the height. The width then holds the
-# synthesized cells and the SRAMs at the planned utilization.
+# SRAMs and the cells of the routed way (routed_cell_area, setup) at the
+# planned utilization.
 lassign [master_size $sram_master] sram_width sram_height
 set core_height [snap_up [expr {2 * $sram_height + $band_height}] $row_height]
 set cell_area [standard_cell_area]
 set sram_area [macro_area]
-set core_width [snap_up [expr {($sram_area + $cell_area) / ($CORE_UTILIZATION / 100.0 * $core_height)}] $site_width]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um" \
-  $cell_area $sram_area $core_width $core_height]
+set core_width [snap_up [expr {($sram_area + $routed_cell_area) / ($CORE_UTILIZATION / 100.0 * $core_height)}] $site_width]
+puts [format "floorplan: cells %.1f um2 synthesized and %.1f um2 routed, SRAMs %.1f um2, core %.3f x %.3f um" \
+  $cell_area $routed_cell_area $sram_area $core_width $core_height]
 
 # One row of margin above and below keeps the outer rails inside the die.
 set margin $row_height
@@ -39,11 +40,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 # sram columns
 # From west to east: column 0, channel A, columns 1 and 2, channel B,
 # columns 3 and 4, channel C. Columns 0 and 1 face each other across channel
-# A, 2 and 3 across channel B, and column 4 faces channel C alone, so C gets
-# half the width of the others.
+# A, 2 and 3 across channel B, and column 4 faces channel C alone. A and B
+# keep a fixed width (channel_width, setup), and C takes the rest of the core.
 set spare [expr {$core_width - 5 * $sram_width}]
-set narrow_channel [snap_down [expr {$spare / 5}] $site_width]
-set channel [snap_down [expr {($spare - $narrow_channel) / 2}] $site_width]
+set channel $channel_width
+set narrow_channel [expr {$spare - 2 * $channel}]
 set column_x [list \
   0.0 \
   [expr {$sram_width + $channel}] \

@@ -17,7 +17,20 @@ proc block_libraries {corner} {
 set near_edge east
 set far_edge west
 set CORE_UTILIZATION 54
+# The core holds the SRAMs and the cells of the routed way at the planned
+# utilization. Routing holds more than synthesis gives (scan flip-flops,
+# taps, clock tree, repair and hold buffers): the routed way of run
+# rebuild-1 held 1,862.9 um2 of logic cells and 123.9 um2 of taps against
+# 1,568.8 um2 synthesized, and came out at 55.44% on a core sized from the
+# synthesized figure. The width is now taken from the routed figure.
+set routed_cell_area 1986.8
 set band_height 30.0
+# Channels A and B keep the width with which the way closed at 55%. Shared
+# out two to two to one, the wider core drew about 450 more cells into the
+# band over columns 1 and 2, the only way east and west between A and B, and
+# global routing was left with 401 edges short of tracks there. The width
+# that the 54% core adds goes to channel C.
+set channel_width 24.894
 set pin_layers {M2 M4}
 
 # routing
