@@ -135,7 +135,24 @@ proc eco_place_and_route {resized reroute drc_report} {
       lappend held $inst
     }
   }
-  detailed_placement
+  # A resized cell that finds no room among the held cells may push the
+  # cells within 3 um of it.
+  if {[catch {detailed_placement; check_placement} message]} {
+    puts "eco: legalisation with every other cell held failed ($message), cells within 3 um of a resized cell may move"
+    set reach [dbu 3.0]
+    set boxes [lmap name $resized {[$block findInst $name] getBBox}]
+    foreach inst $held {
+      set box [$inst getBBox]
+      foreach near $boxes {
+        if {[$box xMax] >= [$near xMin] - $reach && [$box xMin] <= [$near xMax] + $reach
+            && [$box yMax] >= [$near yMin] - $reach && [$box yMin] <= [$near yMax] + $reach} {
+          $inst setPlacementStatus PLACED
+          break
+        }
+      }
+    }
+    detailed_placement
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -168,9 +185,47 @@ proc eco_place_and_route {resized reroute drc_report} {
   }
   puts "eco: [llength [lsort -unique $touched]] cells changed or moved, [llength $nets] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $drc_report
-  set violations [regexp -all {violation type:} [read_file $drc_report]]
-  if {$violations > 0} {
-    error "eco: the router left $violations violations"
+
+  # The router can leave a few violations where a rerouted net meets its
+  # neighbours. The nets that it names lose their wires and are routed
+  # again, at most twice.
+  set tries 0
+  while {1} {
+    detailed_route -output_drc $drc_report
+    set text [read_file $drc_report]
+    set violations [regexp -all {violation type:} $text]
+    if {$violations == 0} {
+      break
+    }
+    if {[incr tries] > 2} {
+      error "eco: the router left $violations violations after $tries routes"
+    }
+    set culprits {}
+    foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+      foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name] || $name in {VDD VSS}} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: the router names net $name, which the design does not hold"
+        }
+        lappend culprits $net
+      }
+    }
+    set culprits [lsort -unique $culprits]
+    if {[llength $culprits] == 0} {
+      error "eco: the router left $violations violations on no signal net"
+    }
+    foreach net $culprits {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: $violations violations left, [llength $culprits] nets named there routed again"
   }
 }
