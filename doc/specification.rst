@@ -55,6 +55,15 @@ instance overrides a parameter. ``mfib_pkg`` holds the sizes and field
 positions. ``SLOTS`` is 4 there. A value of 2 or 3 may be set once synthesis
 has given the area, which reduces the number of memories in a way.
 
+The requirements estimate 22,000 cells a way and 11,000 in the spine. The
+first synthesis at ``SLOTS`` = 4 gave 7,099 cells a way and 7,051 in the
+spine (run record First synthesis), and a smaller ``SLOTS`` gives fewer, so
+the estimates are not reached at any setting and ``SLOTS`` stays at 4. The
+planned sizes are corrected to the synthesized figures, about 7,100 cells a
+way and 7,000 in the spine, and the sign-off limits hold each level to twice
+that (14,200 and 14,000 cells). No logic was added or removed to move the
+count.
+
 The modes are ``func`` and ``shift``. The supply nets are ``VDD``, ``VSS`` and
 the sensor supply ``VDD_SENS``.
 
