@@ -128,11 +128,19 @@ module mfib_sensor_if (
   always_ff @(posedge sens_clk) begin
     if (!sens_rst_n) begin
       control_acknowledge <= 1'b0;
+    end else begin
+      control_acknowledge <= control_request_sync;
+    end
+  end
+
+  // launched on the falling edge, because the sensor needs its inputs held
+  // 0.5 ns after its rising edge
+  always_ff @(negedge sens_clk) begin
+    if (!sens_rst_n) begin
       sensor_enable <= 1'b0;
       sensor_start <= 1'b0;
       sensor_trim <= 6'd0;
     end else begin
-      control_acknowledge <= control_request_sync;
       sensor_start <= control_copy & held_start & held_enable;
       if (control_copy) begin
         sensor_enable <= held_enable;
