@@ -95,10 +95,14 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+proc falling_edge {inst} {
+  return [string match SDFL* [[$inst getMaster] getName]]
+}
+
 # flip-flops by domain
 set domains {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
     dict lappend domains [clock_domain $inst] $inst
   }
 }
@@ -153,6 +157,22 @@ dict for {domain bits} $scan_chains {
     error "scan: a synchronizer's first stage on $domain has no second stage beside it"
   }
 
+  # A falling-edge flip-flop behind a rising-edge one would take the same bit
+  # in the same shift cycle, so the falling-edge flip-flops lead the domain.
+  set falling_units {}
+  set rising_units {}
+  foreach unit $units {
+    set edges [lsort -unique [lmap inst $unit {falling_edge $inst}]]
+    if {[llength $edges] > 1} {
+      error "scan: a synchronizer on $domain has flip-flops on both clock edges"
+    } elseif {$edges} {
+      lappend falling_units $unit
+    } else {
+      lappend rising_units $unit
+    }
+  }
+  set units [concat $falling_units $rising_units]
+
   set count [llength $bits]
   set index 0
   foreach bit $bits {
@@ -167,11 +187,27 @@ dict for {domain bits} $scan_chains {
       error "scan: chain $bit on $domain would hold [llength $chain] flip-flops"
     }
 
+    # In a chain that holds both edges only the rising-edge part may turn
+    # round, so that the falling-edge part stays at the scan_in end.
+    set fixed {}
+    set turning {}
+    foreach unit [lrange $units $first_unit [expr {$index - 1}]] {
+      if {[falling_edge [lindex $unit 0]]} {
+        lappend fixed $unit
+      } else {
+        lappend turning $unit
+      }
+    }
+    if {[llength $turning] == 0} {
+      set turning $fixed
+      set fixed {}
+    }
     set pin [[$block findBTerm "scan_out\[$bit\]"] getBBox]
     set point [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-    if {[distance [lindex $chain 0] $point] < [distance [lindex $chain end] $point]} {
-      set chain [concat {*}[lreverse [lrange $units $first_unit [expr {$index - 1}]]]]
+    if {[distance [lindex $turning 0 0] $point] < [distance [lindex $chain end] $point]} {
+      set turning [lreverse $turning]
     }
+    set chain [concat {*}$fixed {*}$turning]
     dict set chains $bit [list $domain $chain]
     set flops [expr {$flops - [llength $chain]}]
     incr count -1
@@ -238,7 +274,9 @@ dict for {bit entry} $chains {
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
   place_at $buffer {*}[centre [lindex $chain end]]
-  puts [format "scan: chain %s on %s, %d flip-flops, %.0f um between them" $bit $domain [llength $chain] [microns $wire]]
+  set falling [llength [lsearch -all [lmap inst $chain {falling_edge $inst}] 1]]
+  puts [format "scan: chain %s on %s, %d flip-flops, %d of them on the falling edge, %.0f um between them" \
+    $bit $domain [llength $chain] $falling [microns $wire]]
 }
 puts "scan: $link_buffers links over [microns $long_link] um buffered"
 
