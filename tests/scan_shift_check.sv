@@ -86,14 +86,19 @@ module scan_shift_check #(
     total = fill + 2 * MARGIN + CHAINS;
 
     // shift
-    // Bit k enters on edge k + 1 and leaves a chain of n flip-flops after
-    // edge k + n, where it is compared before the next bit goes in.
+    // Bit k enters in cycle k + 1 and leaves a chain of n flip-flops after
+    // cycle k + n, where it is compared before the next bit goes in. Both
+    // happen 1 ns after the falling edge, once the flip-flops of either edge
+    // have shifted. A falling-edge flip-flop behind a rising-edge one takes
+    // the bit in the same cycle, and its chain then gives every bit one
+    // cycle early.
     for (int chain = 0; chain < CHAINS; chain++) begin
       scan_in[chain] = pattern_bit(chain, 0);
     end
     for (edges = 1; edges <= total + longest; edges++) begin
       @(posedge clk);
       @(negedge clk);
+      #1ns;
       for (int chain = 0; chain < CHAINS; chain++) begin
         automatic int position = edges - chain_length[chain];
         if (position >= 0 && position < total) begin

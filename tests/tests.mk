@@ -1,7 +1,7 @@
 scan_dir := build/scan
 cell_dir := $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: scan-sim scan-way-sim scan-top-sim test-scan-sim
+.PHONY: scan-sim scan-way-sim scan-top-sim test-scan-sim test-scan-edge-sim
 .PHONY: xprop-sim xprop-way-sim xprop-top-sim test-xprop-sim
 
 # placed netlists
@@ -79,6 +79,21 @@ test-scan-sim: $(cell_models) $(way)/3_place.odb $(way_chains)
 	fi
 	grep -q 'mfib_way chain $(fault_chain) of' $(fault_dir)/scan_shift.log
 	grep -q 'mfib_way: 4 passed, 1 failed' $(fault_dir)/scan_shift.log
+
+# a copy of the placed top whose sens_clk chain ends in its falling-edge
+# flip-flops instead of starting with them
+fault_edge_chain := 27
+
+test-scan-edge-sim: $(cell_models) $(way_placed) $(top)/3_place.odb $(way_chains) $(top_chains)
+	$(call layout,RESULTS_DIR=$(top) FAULT=falling_tail CHAIN=$(fault_edge_chain) \
+	  NETLIST=$(fault_dir)/falling_tail.v,scripts/inject_fault.tcl,$(fault_dir)/falling_tail_inject.log)
+	if $(call simulate,$(fault_dir),scan_shift_top,scan_shift_top_tb, \
+	  $(top_sources) $(way_placed) $(fault_dir)/falling_tail.v tests/scan_shift_check.sv tests/scan_shift_top_tb.sv, \
+	  +chains=$(top_chains) +way_chains=$(way_chains)); then \
+	  echo "the shift test passed a top with the falling-edge flip-flops of chain $(fault_edge_chain) at its tail"; exit 1; \
+	fi
+	grep -q 'mfib chain $(fault_edge_chain) of' $(fault_dir)/scan_shift_top.log
+	grep -q 'mfib: 27 passed, 1 failed' $(fault_dir)/scan_shift_top.log
 
 test-xprop-sim: $(cell_models) $(way)/3_place.odb
 	$(call layout,RESULTS_DIR=$(way) FAULT=output_register PORT=near_res_hit \
