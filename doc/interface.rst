@@ -469,6 +469,32 @@ one. The sensor's codes are captured in the sensor domain when it raises
 replaces the last, and bit 31 stays set from the first code after an APB
 reset.
 
+Let edge C be the first ``sens_clk`` edge at which the request of an accepted
+``SENSOR_CTRL`` write is high with setup met. The request rises at the ``pclk``
+edge that completes the write. Let edge D be the first ``pclk`` edge at which
+the request of the codes is high with setup met. That request rises at
+``sens_clk`` edge C + 19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Sensor and ``SENSOR_DATA``
+   * - ``sens_clk`` C + 2
+     - the sensor samples the write's enable, trim and start
+   * - ``sens_clk`` C + 18
+     - a conversion started at C + 2 raises ``done``
+   * - ``sens_clk`` C + 19
+     - the codes are captured in the sensor domain
+   * - ``pclk`` D + 2
+     - ``SENSOR_DATA`` takes the codes, and a read that completes after this
+       edge returns them
+
+A write that clears ``enable`` stops a running conversion if the sensor
+samples it at or before the conversion's edge C + 18, and no code arrives
+from that conversion. Sampled at C + 19 or later, it leaves the conversion
+whole.
+
 Resets
 ------
 

@@ -102,7 +102,8 @@ Review findings are the rows of *Design review*.
    * - ``sensor``
      - Conversions with several trims, a start without enable, a one-cycle
        ``presetn`` while enabled, while a control write crosses and during a
-       conversion.
+       conversion, the edge at which a code reaches ``SENSOR_DATA``, and a
+       disable sampled at the last edge of a conversion and one edge later.
      - C
      - Sensor, APB reset
    * - ``random +seed=1``, ``random +seed=2``
