@@ -108,9 +108,7 @@ report_clock_skew -digits 1
 
 # repair at both corners
 # The hold buffers of the platform (HB*) are barred with the other weak
-# cells, and freed here because they give most delay for their area. The
-# sensor's inputs ask 0.5 ns of hold against flip-flops on its own clock
-# edge, which the hold repair makes up with delay cells.
+# cells, and freed here because they give most delay for their area.
 unset_dont_use [get_lib_cells HB*]
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 20 -max_buffer_percent 60
