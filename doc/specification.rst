@@ -592,6 +592,11 @@ than 700 flip-flops. The top has 28 chains, with their ports listed in
      - 35
      - 35
 
+The eight registers that drive the sensor's inputs trigger on the falling edge
+of ``sens_clk``. They lead the sensor chain, right after ``scan_in``, because a
+falling-edge flip-flop behind a rising-edge one would take the same bit in the
+same shift cycle.
+
 A way holds the key register (268), two delayed copies of the channel key bits
 (2 x 777), the bucket registers (1,280) and about 80 control and result
 flip-flops. It declares its five chains as ports, and the chains are stitched
@@ -638,8 +643,9 @@ Budgets
 Setup must be met at SS (0.63 V, 100 C) and hold at SS and FF, in both modes.
 ``way_id`` is a tie-off that does not change while the way runs, and its paths
 are bounded to one core cycle with no hold check. ``rst_n`` is bounded to one core cycle up to its synchronizer
-and has no hold check. The sensor inputs are launched by ``sens_clk`` registers,
-and their 0.5 ns hold is met with delay cells from the hold repair.
+and has no hold check. The sensor inputs are launched on the falling edge of
+``sens_clk``, so they have half a period (10 ns) of hold, and 8.5 ns of the
+other half remains after the sensor's 1.5 ns setup.
 
 Memory read paths
 ~~~~~~~~~~~~~~~~~
@@ -700,6 +706,33 @@ reset, and after the first layouts of both levels called for no RTL change
 (the spine's slow trie step was mended in synthesis, and the sensor's input
 hold by hold repair). From the freeze on an RTL change needs a reason from
 a report, a review or a failing test, and coverage runs in CI.
+
+The sensor interface changed after the freeze. The sensor's inputs had
+missed hold by 453 ps at FF and carried 11 or 12 delay cells each (the top's
+clock-tree record, section Hold), so the registers that drive them now launch
+on the falling edge of ``sens_clk``. That gives them half a period of hold
+with no delay cells and 8.5 ns of setup. The sensor now samples a control
+write, raises ``done`` and delivers its codes one ``sens_clk`` cycle earlier
+than before, at the edges given in *Interface*, section Sensor. These runs
+were made again on the changed RTL (run record Sensor inputs on the falling
+edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make test``
+     - 12 of 12 runs pass
+   * - ``signoff run signoff/mfib.toml --only bench,coverage,mutants``
+     - bench passes, coverage 100% of 458 lines and 177 branches, mutants
+       30 of 30 and 20 of 20 in control (default draw)
+   * - ``make equiv-top``
+     - the synthesized top is equivalent to the RTL
+
+The top was placed and its clock tree built again on the changed RTL, with
+no delay cell left on the sensor's inputs. It has not been routed or signed
+off since the change.
 
 The figures in this manual are derived by hand from the plan, the kit views
 and the estimates above. The runs since are recorded in the run records:

@@ -143,9 +143,9 @@ line or branch is excluded.
    * - Measure
      - Covered
    * - lines
-     - 100% (455 of 455)
+     - 100% (458 of 458)
    * - branches
-     - 100% (175 of 175)
+     - 100% (177 of 177)
 
 Mutants
 -------
@@ -154,6 +154,8 @@ The bars are 26 of 30 drawn mutants and 14 of 20 in control logic. The way
 level draws its mutants from ``mfib_way`` and the modules below it and places
 each one in all four ways of the top. The table gives the mutants caught in the
 default draw and in seeds 1 to 3. Every survivor is listed in the last section.
+The way's draws were last run before the ``sensor`` run checked the edges of
+the sensor interface, which lies outside the way.
 
 .. list-table::
    :header-rows: 1
@@ -165,11 +167,11 @@ default draw and in seeds 1 to 3. Every survivor is listed in the last section.
    * - ``mfib``
      - default
      - 30 of 30
-     - 18 of 20
+     - 20 of 20
    * - ``mfib``
      - seed 1
      - 30 of 30
-     - 19 of 20
+     - 20 of 20
    * - ``mfib``
      - seed 2
      - 29 of 30
@@ -242,12 +244,3 @@ design only where no port of the top can show it, or only in timing that
        may copy it, which matters only for real clock skew. In simulation every
        copy is a value that the core held, within the 20 ``pclk`` cycles that
        *Interface* allows.
-   * - ``mfib_sensor_if``: ``!control_acknowledge`` inverted in
-       ``control_copy``, ``control_copy`` inverted as the condition of the
-       ``sensor_enable`` load, and ``control_copy`` stuck at 1
-     - These move the ``sens_clk`` cycle in which the sensor sees enable, trim
-       and start by one or two cycles, or hold start for several cycles so
-       that conversions repeat. The codes depend on the trim alone, so
-       ``SENSOR_DATA`` reads the same. *Interface* gives no latency for the
-       control crossing and no conversion time, and does not say what a start
-       written during a running conversion does.

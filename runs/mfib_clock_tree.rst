@@ -91,4 +91,5 @@ Not done
 A launch of the sensor's inputs on the falling edge of ``sens_clk`` would
 give them half a period of hold at every corner without delay cells. It
 needs an RTL change and a chain order with the falling-edge flip-flops
-first, and was not tried.
+first, and was not tried. It was made later (run record Sensor inputs on
+the falling edge).
