@@ -88,6 +88,9 @@ the way's stage sums.
    * - the same, with the sensor timing part of the bench
      - bench passes, 100% of 458 lines and 177 branches, 30 of 30 mutants
        and 20 of 20 in control
+   * - ``--only mutants --seed 1``, ``2`` and ``3``, with that part
+     - 30 and 20, 29 and 19, 27 and 18 (all, control), no survivor in the
+       sensor interface
    * - synthesis of the top
      - 7,003 cells, 8 of them ``DFFLQNx1``
    * - ``make equiv-top``
@@ -165,6 +168,9 @@ so its flat timing, sign-off slack, crossings and gate-level runs are from
 before the change, and the routed count of delay cells has no after figure.
 The reason of the crossing entry for the sensor's held control now names
 the falling edge, and the entry has not been checked on a netlist with it.
-The mutant draws of seeds 1 to 3 and of the way were not run
-again with the new bench part. ``make test-scan-edge-sim`` needs the placed
-top, which CI does not build.
+The way's mutant draws were not run again with the new bench part.
+``make test-scan-edge-sim`` needs the placed top, which CI does not build.
+The way's stage sums now differ from its build (``NUM_CORES`` and the
+stitch script), so the next build without ``-o`` places and routes the way
+again. It has no falling-edge flip-flop, and its chains are ordered as
+before.
