@@ -25,13 +25,14 @@ check-sensor: $(top)/6_final.odb $(top)/final.spef
 	$(call layout,$(top_env) REPORTS_DIR=$(checks_dir)/mfib SIGNOFF_DIR=$(SIGNOFF_TOP_DIR),scripts/check_sensor.tcl,$(checks_dir)/mfib/check_sensor.log)
 
 # flat timing over both levels, one session for each mode and corner
-flat_sessions := func-ss func-ff shift-ss shift-ff
+flat_sessions := func-ss func-tt func-ff shift-ss shift-tt shift-ff
 flat_inputs := $(top)/final.v $(top)/final.spef $(way)/final.v $(way)/final.spef
 flat_env = TOP_RESULTS=$(top) WAY_RESULTS=$(way) RESULTS_DIR=$(flat_dir)
 session_env = MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1)))
 
 .PHONY: $(addprefix flat-timing-,$(flat_sessions))
 flat-timing: $(addprefix flat-timing-,$(flat_sessions))
+	cat $(foreach session,$(flat_sessions),$(flat_dir)/$(subst -,_,$(session)).txt) > $(flat_dir)/report.txt
 
 $(addprefix flat-timing-,$(flat_sessions)): flat-timing-%: $(flat_inputs)
 	$(call layout,$(flat_env) REPORTS_DIR=$(flat_dir) $(call session_env,$*),scripts/flat_timing.tcl,$(flat_dir)/$*.log)
@@ -63,7 +64,7 @@ test-flat-timing:
 	if $(call layout,$(flat_env) REPORTS_DIR=$(test_dir) EXTRA_SDC=tests/cases/slow_way1.sdc $(call session_env,func-ss),scripts/flat_timing.tcl,$(test_dir)/flat_timing.log); then \
 	  echo "flat_timing passed with u_way1 twice as slow"; exit 1; \
 	fi
-	grep -q 'flat_timing: MISS setup func SS -[0-9.]* ns from u_way1/' $(test_dir)/flat_timing.log
+	grep -q 'flat_timing: MISS worst setup func SS -[0-9.]* ns from u_way1/' $(test_dir)/flat_timing.log
 
 test-clock-report:
 	if $(call layout,$(flat_env) REPORTS_DIR=$(test_dir) EXTRA_SDC=tests/cases/slow_way1.sdc $(call session_env,func-ss),scripts/clock_report.tcl,$(test_dir)/clock_report.log); then \

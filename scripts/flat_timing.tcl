@@ -26,7 +26,26 @@ foreach {check side} {setup max hold min} {
   set slack [expr {[$worst slack] * 1e9}]
   set start [get_full_name [$worst startpoint]]
   set end [get_full_name [$worst pin]]
-  set line [format "%s %s %s %+.3f ns from %s to %s" $check $mode $corner $slack $start $end]
+  set line [format "worst %s %s %s %+.3f ns from %s to %s" $check $mode $corner $slack $start $end]
+  puts $summary $line
+  if {$slack < 0} {
+    puts "flat_timing: MISS $line"
+    incr misses
+  } else {
+    puts "flat_timing: pass $line"
+  }
+}
+
+# partition crossings
+source [file join [file dirname [file normalize [info script]]] crossings.tcl]
+set checks 2
+foreach {line slack} [crossing_slacks $mode $corner] {
+  incr checks
+  if {$slack eq ""} {
+    puts "flat_timing: MISS $line"
+    incr misses
+    continue
+  }
   puts $summary $line
   if {$slack < 0} {
     puts "flat_timing: MISS $line"
@@ -38,7 +57,7 @@ foreach {check side} {setup max hold min} {
 close $summary
 
 if {$misses > 0} {
-  puts "flat_timing: $mode at $corner misses $misses of 2, paths in $report"
+  puts "flat_timing: $mode at $corner misses $misses of $checks, paths in $report"
   exit 1
 }
 puts "flat_timing: $mode at $corner meets setup and hold, paths in $report"
