@@ -279,3 +279,6 @@ handoff: $(way)/final.gds $(way_views) $(top)/final.gds $(top_views)
 	cp $(top)/final.gds $(top)/final.v $(top)/final.spef $(top_views) $(handoff_dir)/mfib/
 	cp constraints/mfib_func.sdc constraints/mfib_shift.sdc constraints/mfib_io.sdc $(handoff_dir)/mfib/
 	cp views/tvsense.lef views/tvsense_ss.lib views/tvsense_tt.lib views/tvsense_ff.lib $(handoff_dir)/mfib/
+
+# stand-alone constraints of each level and their check
+include scripts/handoff.mk

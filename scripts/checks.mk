@@ -5,8 +5,8 @@ SIGNOFF_TOP_DIR ?= build/signoff/mfib
 .PHONY: checks check-targets check-way-targets check-top-targets check-sensor flat-timing clock-report
 .PHONY: test-checks test-check-targets test-check-sensor test-flat-timing test-clock-report
 
-checks: check-targets check-sensor flat-timing clock-report
-test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report
+checks: check-targets check-sensor flat-timing clock-report handoff-check
+test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report test-handoff-check
 
 # utilization, outline, channels and SLVT share of the final layouts
 way_cells := $(checks_dir)/mfib_way/cells.txt

@@ -1,0 +1,68 @@
+handoff_dir := build/handoff
+handoff_log := build/handoff_logs
+modes := func shift
+upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+.PHONY: handoff-check test-handoff-check
+
+# timing of one level on its final netlist and parasitics
+# The sessions run in OpenROAD, whose timer reads -reference_pin as the
+# sign-off's does, so that the numbers written out match the sign-off.
+# $(call level_timing,ENVIRONMENT,SCRIPT,LOG)
+level_timing = mkdir -p $(dir $(3)) && env RESULTS_DIR=$(handoff_log) REPORTS_DIR=$(handoff_log) $(1) \
+  openroad -no_init -no_splash -exit $(2) > $(3) 2>&1 || { tail -n 5 $(3); exit 1; }
+
+level_env_mfib_way = LEVEL=mfib_way LEVEL_RESULTS=$(way)
+level_env_mfib = LEVEL=mfib LEVEL_RESULTS=$(top) ADDITIONAL_LEFS="$(way)/views/mfib_way.lef $(SENSOR_LEF)" \
+  ADDITIONAL_LIBS="$(way)/views/mfib_way_ss.lib $(SENSOR_LIB)"
+level_inputs_mfib_way = $(way)/final.v $(way)/final.spef
+level_inputs_mfib = $(top)/final.v $(top)/final.spef $(way_views) $(foreach corner,$(corners),views/tvsense_$(corner).lib)
+timing_scripts := scripts/level_timing.tcl flow/common.tcl
+mode_sdc = constraints/$(1)_io.sdc constraints/$(1)_$(2).sdc
+
+# stand-alone constraints by mode and corner, and their check
+# Each hand-off SDC is timed against the project's constraints on the same
+# netlist and parasitics: the worst setup and hold slack and the slack of
+# every port must agree within 3 ps.
+# $(call handoff_sdc_rules,LEVEL,MODE,CORNER)
+define handoff_sdc_rules
+$(handoff_dir)/$(1)/$(1)_$(2)_$(3).sdc: scripts/handoff_sdc.tcl $(timing_scripts) flow/$(1)/setup.tcl \
+  $(call mode_sdc,$(1),$(2)) $(level_inputs_$(1))
+	$$(call level_timing,$(level_env_$(1)) CORNER=$(3) SDC_FILES="$(call mode_sdc,$(1),$(2))" SDC_OUTPUT=$$@,scripts/handoff_sdc.tcl,$(handoff_log)/$(1)_$(2)_$(3)_sdc.log)
+
+$(handoff_log)/$(1)_$(2)_$(3)_project.tsv: scripts/handoff_slacks.tcl $(timing_scripts) flow/$(1)/setup.tcl \
+  $(call mode_sdc,$(1),$(2)) $(level_inputs_$(1))
+	$$(call level_timing,$(level_env_$(1)) CORNER=$(3) SDC_FILES="$(call mode_sdc,$(1),$(2))" SLACK_FILE=$$@,scripts/handoff_slacks.tcl,$$@.log)
+
+$(handoff_log)/$(1)_$(2)_$(3)_handoff.tsv: scripts/handoff_slacks.tcl $(timing_scripts) flow/$(1)/setup.tcl \
+  $(handoff_dir)/$(1)/$(1)_$(2)_$(3).sdc $(level_inputs_$(1))
+	$$(call level_timing,$(level_env_$(1)) CORNER=$(3) SDC_FILES=$(handoff_dir)/$(1)/$(1)_$(2)_$(3).sdc SLACK_FILE=$$@,scripts/handoff_slacks.tcl,$$@.log)
+
+$(handoff_log)/$(1)_$(2)_$(3).txt: scripts/compare_slacks.py $(handoff_log)/$(1)_$(2)_$(3)_project.tsv \
+  $(handoff_log)/$(1)_$(2)_$(3)_handoff.tsv
+	$(PYTHON_EXE) scripts/compare_slacks.py $(handoff_log)/$(1)_$(2)_$(3)_project.tsv \
+	  $(handoff_log)/$(1)_$(2)_$(3)_handoff.tsv --label "$(1) $(2) $(call upper,$(3))" | tee $$@
+endef
+
+handoff_levels := mfib_way mfib
+handoff_sdcs :=
+handoff_checks :=
+$(foreach level,$(handoff_levels),$(foreach mode,$(modes),$(foreach corner,$(corners), \
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))) \
+  $(eval handoff_sdcs += $(handoff_dir)/$(level)/$(level)_$(mode)_$(corner).sdc) \
+  $(eval handoff_checks += $(handoff_log)/$(level)_$(mode)_$(corner).txt))))
+
+handoff-check: $(handoff_checks)
+	cat $^ > $(handoff_log)/check.txt
+	@echo "handoff-check: $(words $^) hand-off SDCs reproduce their level's slacks, in $(handoff_log)/check.txt"
+
+# The check must refuse a hand-off SDC in which one input arrives 40 ps late.
+test-handoff-check: $(handoff_log)/mfib_way_func_ss_project.tsv $(handoff_dir)/mfib_way/mfib_way_func_ss.sdc
+	$(call level_timing,$(level_env_mfib_way) CORNER=ss \
+	  SDC_FILES="$(handoff_dir)/mfib_way/mfib_way_func_ss.sdc tests/cases/late_key_valid.sdc" \
+	  SLACK_FILE=$(test_dir)/handoff_late.tsv,scripts/handoff_slacks.tcl,$(test_dir)/handoff_late.log)
+	if $(PYTHON_EXE) scripts/compare_slacks.py $< $(test_dir)/handoff_late.tsv --label "mfib_way func SS" \
+	  > $(test_dir)/handoff_check.log; then \
+	  echo "compare_slacks passed a hand-off SDC with a late near_key_valid"; exit 1; \
+	fi
+	grep -q 'MISS mfib_way func SS port near_key_valid setup' $(test_dir)/handoff_check.log
