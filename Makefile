@@ -269,16 +269,5 @@ signoff-way: $(way)/final.gds $(way_views)
 signoff-top: signoff-way $(top)/final.gds
 	signoff run signoff/mfib.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
 
-# hand-off views of the partition and the top
-handoff_dir := build/handoff
-.PHONY: handoff
-handoff: $(way)/final.gds $(way_views) $(top)/final.gds $(top_views)
-	mkdir -p $(handoff_dir)/mfib_way $(handoff_dir)/mfib
-	cp $(way)/final.gds $(way)/final.v $(way)/final.spef $(way_views) $(handoff_dir)/mfib_way/
-	cp constraints/mfib_way_func.sdc constraints/mfib_way_shift.sdc constraints/mfib_way_io.sdc $(handoff_dir)/mfib_way/
-	cp $(top)/final.gds $(top)/final.v $(top)/final.spef $(top_views) $(handoff_dir)/mfib/
-	cp constraints/mfib_func.sdc constraints/mfib_shift.sdc constraints/mfib_io.sdc $(handoff_dir)/mfib/
-	cp views/tvsense.lef views/tvsense_ss.lib views/tvsense_tt.lib views/tvsense_ff.lib $(handoff_dir)/mfib/
-
-# stand-alone constraints of each level and their check
+# hand-off package of the partition and the top
 include scripts/handoff.mk

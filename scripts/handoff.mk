@@ -3,7 +3,7 @@ handoff_log := build/handoff_logs
 modes := func shift
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
-.PHONY: handoff-check test-handoff-check
+.PHONY: handoff handoff-check test-handoff-check
 
 # timing of one level on its final netlist and parasitics
 # The sessions run in OpenROAD, whose timer reads -reference_pin as the
@@ -66,3 +66,57 @@ test-handoff-check: $(handoff_log)/mfib_way_func_ss_project.tsv $(handoff_dir)/m
 	  echo "compare_slacks passed a hand-off SDC with a late near_key_valid"; exit 1; \
 	fi
 	grep -q 'MISS mfib_way func SS port near_key_valid setup' $(test_dir)/handoff_check.log
+
+# budgets of the way at its pins, with ideal clocks
+budget_sdcs := $(foreach mode,$(modes),$(handoff_dir)/mfib_way/mfib_way_budget_$(mode).sdc)
+$(handoff_dir)/mfib_way/mfib_way_budget_%.sdc: scripts/handoff_sdc.tcl $(timing_scripts) flow/mfib_way/setup.tcl \
+  constraints/mfib_way_io.sdc constraints/mfib_way_func.sdc constraints/mfib_way_shift.sdc $(level_inputs_mfib_way)
+	$(call level_timing,$(level_env_mfib_way) CORNER=ss IDEAL_CLOCKS=1 SDC_FILES="$(call mode_sdc,mfib_way,$*)" \
+	  SDC_OUTPUT=$@,scripts/handoff_sdc.tcl,$(handoff_log)/mfib_way_budget_$*_sdc.log)
+
+# netlists with fill, taps and decaps and their supply pins
+$(handoff_dir)/mfib_way/mfib_way_physical.v: $(way)/6_final.odb
+$(handoff_dir)/mfib/mfib_physical.v: $(top)/6_final.odb
+$(handoff_dir)/mfib_way/mfib_way_physical.v $(handoff_dir)/mfib/mfib_physical.v: scripts/handoff_netlist.tcl
+	mkdir -p $(@D) $(handoff_log)
+	ODB_FILE=$(filter %.odb,$^) NETLIST_FILE=$@ $(PNR) $(PNR_FLAGS) scripts/handoff_netlist.tcl > $(handoff_log)/$(notdir $(@:.v=.log)) 2>&1
+
+# views copied as the flow wrote them
+# $(call copy_rule,TARGET,SOURCE)
+define copy_rule
+$(1): $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+handoff_copies := \
+  mfib_way/mfib_way.gds=$(way)/final.gds \
+  mfib_way/mfib_way.v=$(way)/final.v \
+  mfib_way/mfib_way.spef=$(way)/final.spef \
+  mfib_way/mfib_way.lef=$(way)/views/mfib_way.lef \
+  $(foreach corner,$(corners),mfib_way/mfib_way_$(corner).lib=$(way)/views/mfib_way_$(corner).lib) \
+  mfib/mfib.gds=$(top)/final.gds \
+  mfib/mfib.v=$(top)/final.v \
+  mfib/mfib.spef=$(top)/final.spef \
+  mfib/mfib.lef=$(top)/views/mfib.lef \
+  $(foreach corner,$(corners),mfib/mfib_$(corner).lib=$(top)/views/mfib_$(corner).lib) \
+  tvsense/tvsense.lef=$(SENSOR_LEF) \
+  $(foreach corner,$(corners),tvsense/tvsense_$(corner).lib=views/tvsense_$(corner).lib) \
+  tvsense/tvsense.sv=model/tvsense.sv
+$(foreach pair,$(handoff_copies),$(eval $(call copy_rule,$(handoff_dir)/$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
+
+# outline, pins, area and clock insertion of the views, for the documents
+handoff_lefs := $(handoff_dir)/mfib_way/mfib_way.lef $(handoff_dir)/mfib/mfib.lef $(handoff_dir)/tvsense/tvsense.lef
+handoff_libs := $(foreach level,mfib_way mfib,$(foreach corner,$(corners),$(handoff_dir)/$(level)/$(level)_$(corner).lib))
+$(handoff_dir)/views.txt: scripts/handoff_views.py $(handoff_lefs) $(handoff_libs)
+	$(PYTHON_EXE) scripts/handoff_views.py --lef $(handoff_lefs) --lib $(handoff_libs) > $@
+
+handoff_files := $(addprefix $(handoff_dir)/,$(foreach pair,$(handoff_copies),$(word 1,$(subst =, ,$(pair))))) \
+  $(handoff_dir)/mfib_way/mfib_way_physical.v $(handoff_dir)/mfib/mfib_physical.v \
+  $(handoff_sdcs) $(budget_sdcs) $(handoff_dir)/views.txt
+
+$(handoff_dir)/SHA256SUMS: $(handoff_files)
+	cd $(handoff_dir) && sha256sum $(patsubst $(handoff_dir)/%,%,$^) > SHA256SUMS
+
+handoff: $(handoff_dir)/SHA256SUMS
+	@echo "handoff: $(words $(handoff_files)) files in $(handoff_dir), listed in $(handoff_dir)/SHA256SUMS"
