@@ -3,7 +3,7 @@ handoff_log := build/handoff_logs
 modes := func shift
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
-.PHONY: handoff handoff-check test-handoff-check
+.PHONY: handoff handoff-check test-handoff-check port-budgets
 
 # timing of one level on its final netlist and parasitics
 # The sessions run in OpenROAD, whose timer reads -reference_pin as the
@@ -120,3 +120,22 @@ $(handoff_dir)/SHA256SUMS: $(handoff_files)
 
 handoff: $(handoff_dir)/SHA256SUMS
 	@echo "handoff: $(words $(handoff_files)) files in $(handoff_dir), listed in $(handoff_dir)/SHA256SUMS"
+
+# port budgets of the way against the flat timing of both levels
+# Each way pin's arrival (inputs) or required time (outputs) is taken from a
+# flat session, worst over the four ways and the corners below, and held to
+# the budget SDC of its mode. A budget that the layouts exceed is listed as a
+# miss, but does not stop the target, because flat timing checks the paths.
+budget_sessions := func-ss func-ff shift-ss shift-ff
+budget_tables := $(foreach session,$(budget_sessions),$(flat_dir)/budgets_$(subst -,_,$(session)).tsv)
+
+$(budget_tables): $(flat_dir)/budgets_%.tsv: scripts/port_budgets.tcl scripts/flat_design.tcl $(flat_inputs)
+	$(call layout,$(flat_env) REPORTS_DIR=$(flat_dir) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)), \
+	  scripts/port_budgets.tcl,$(flat_dir)/budgets_$*.log) > /dev/null
+
+$(flat_dir)/port_budgets.rst: scripts/port_budget_table.py $(budget_tables) $(budget_sdcs)
+	$(PYTHON_EXE) scripts/port_budget_table.py $(foreach mode,$(modes),--budget $(mode)=$(handoff_dir)/mfib_way/mfib_way_budget_$(mode).sdc) \
+	  $(foreach session,$(budget_sessions),--measured $(word 1,$(subst -, ,$(session))):$(call upper,$(word 2,$(subst -, ,$(session))))=$(flat_dir)/budgets_$(subst -,_,$(session)).tsv) \
+	  --table $@ | tee $(flat_dir)/port_budgets.txt
+
+port-budgets: $(flat_dir)/port_budgets.rst
