@@ -139,3 +139,17 @@ $(flat_dir)/port_budgets.rst: scripts/port_budget_table.py $(budget_tables) $(bu
 	  --table $@ | tee $(flat_dir)/port_budgets.txt
 
 port-budgets: $(flat_dir)/port_budgets.rst
+
+# crossings of the top with the ways as timing views, against flat timing,
+# which shows how closely the way's views stand for its netlist
+view_corners := ss tt ff
+view_crossings := $(foreach corner,$(view_corners),$(flat_dir)/view_crossings_func_$(corner).txt)
+
+$(view_crossings): $(flat_dir)/view_crossings_func_%.txt: scripts/view_crossings.tcl scripts/crossings.tcl \
+  $(top)/6_final.odb $(top)/final.spef $(way_views)
+	$(call layout,$(top_env) REPORTS_DIR=$(flat_dir) MODE=func CORNER=$*,scripts/view_crossings.tcl,$(flat_dir)/view_crossings_func_$*.log) > /dev/null
+
+.PHONY: view-crossings
+view-crossings: scripts/compare_crossings.py $(view_crossings) flat-timing
+	$(PYTHON_EXE) scripts/compare_crossings.py --flat $(foreach corner,$(view_corners),$(flat_dir)/func_$(corner).txt) \
+	  --views $(view_crossings) --table $(flat_dir)/view_crossings.rst | tee $(flat_dir)/view_crossings.txt
