@@ -256,6 +256,14 @@ readme-picture:
 	  IMAGE_FILE=doc/images/mfib_layout.png MACRO_LEFS="$(top_macro_lefs)" openroad -no_init -no_splash -exit \
 	  scripts/layout_picture.tcl 2>&1 | tail -1
 
+# the way's picture beside it in the integration notes
+WAY_PICTURE_DEF ?= $(way)/final.def
+.PHONY: way-readme-picture
+way-readme-picture:
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.4 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(WAY_PICTURE_DEF) \
+	  IMAGE_FILE=doc/images/mfib_way_layout.png MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tail -1
+
 # sign-off of every level from the sources, the way first, then the project's
 # own checks; a failure of either stops here and is the next work
 .PHONY: signoff signoff-way signoff-top
