@@ -105,11 +105,13 @@ handoff_copies := \
   tvsense/tvsense.sv=model/tvsense.sv
 $(foreach pair,$(handoff_copies),$(eval $(call copy_rule,$(handoff_dir)/$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
 
-# outline, pins, area and clock insertion of the views, for the documents
+# outline, pins, area and clock insertion of the views, and where the top
+# places its blocks, for the documents
 handoff_lefs := $(handoff_dir)/mfib_way/mfib_way.lef $(handoff_dir)/mfib/mfib.lef $(handoff_dir)/tvsense/tvsense.lef
 handoff_libs := $(foreach level,mfib_way mfib,$(foreach corner,$(corners),$(handoff_dir)/$(level)/$(level)_$(corner).lib))
-$(handoff_dir)/views.txt: scripts/handoff_views.py $(handoff_lefs) $(handoff_libs)
-	$(PYTHON_EXE) scripts/handoff_views.py --lef $(handoff_lefs) --lib $(handoff_libs) > $@
+$(handoff_dir)/views.txt: scripts/handoff_views.py $(handoff_lefs) $(handoff_libs) $(top)/final.def
+	$(PYTHON_EXE) scripts/handoff_views.py --lef $(handoff_lefs) --lib $(handoff_libs) \
+	  --def $(top)/final.def --blocks mfib_way tvsense > $@
 
 handoff_files := $(addprefix $(handoff_dir)/,$(foreach pair,$(handoff_copies),$(word 1,$(subst =, ,$(pair))))) \
   $(handoff_dir)/mfib_way/mfib_way_physical.v $(handoff_dir)/mfib/mfib_physical.v \

@@ -87,15 +87,36 @@ def report_timing_view(path):
     return lines
 
 
+def report_placements(path, masters):
+    text = open(path).read()
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not design or not units:
+        raise SystemExit(f"handoff_views: {path} has no DESIGN or UNITS")
+    scale = float(units.group(1))
+    lines = []
+    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;", text, re.M):
+        name, master, x, y, orient = match.groups()
+        if master in masters:
+            lines.append(f"{design.group(1)} places {name} {master} at {int(x) / scale:.3f} {int(y) / scale:.3f} {orient}")
+    if not lines:
+        raise SystemExit(f"handoff_views: {path} places none of {' '.join(masters)}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--lib", nargs="+", default=[])
+    parser.add_argument("--def", dest="layout", help="a DEF whose blocks are listed")
+    parser.add_argument("--blocks", nargs="+", default=[])
     arguments = parser.parse_args()
     for path in arguments.lef:
         print("\n".join(report_abstract(path)))
     for path in arguments.lib:
         print("\n".join(report_timing_view(path)))
+    if arguments.layout:
+        print("\n".join(report_placements(arguments.layout, arguments.blocks)))
     return 0
 
 
