@@ -4,9 +4,232 @@ Integration notes
 ``mfib`` is the multicast route lookup engine of one packet pipeline, and the
 chip holds one per pipeline. It sits between the ingress pipeline to the north,
 whose parser sends the requests, and the replication engine to the south, which
-takes the results. The outline, the pin edges and the port budgets are given in
-*Specification*, sections Floorplan and Timing. What each port does is given in
-*Interface*.
+takes the results. It is delivered as a hardened block that contains the four
+way partitions (``mfib_way``) and the sensor, with the views listed in
+*Hand-off package*. What each port does is given in *Interface*.
+
+Figures in this manual come from the layouts of the recorded runs signoff-1
+(the way) and signoff-2 (the top), and are renewed when the release layouts
+are built. The target named beside each figure produces it again.
+
+.. image:: images/mfib_layout.png
+   :alt: routed top level, ways west to east with the spine in the middle
+
+.. image:: images/mfib_way_layout.png
+   :alt: routed way partition, five memory columns with the band across them
+
+The pictures show the routed top and the routed way at their own scales.
+``make readme-picture README_DEF=build/mfib/final.def`` draws the top, and
+``make way-readme-picture`` draws the way from its final DEF. In the way,
+the ten memories stand in two rows of five columns with the band between
+them, and the near edge (east as drawn) carries the key and result pins.
+
+Outline and pins
+----------------
+
+The top's abstract has its origin at the lower left corner of the die. The
+block is placed upright, with its long axis east to west. Signals use M1 to
+M7, and M8 and M9 carry only power. ``make handoff`` lists the outlines and
+pins in ``build/handoff/views.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outline (um)
+     - Edge
+     - Ports
+     - Layers
+   * - ``mfib``
+     - 1,058.400 x 211.680
+     - north, centre
+     - ``req_``, ``clk``, ``rst_n``, ``sens_clk`` (300 pins)
+     - M5 and M7, alternating
+   * -
+     -
+     - south, centre
+     - ``res_`` (53 pins)
+     - M5 and M7, alternating
+   * -
+     -
+     - south, west of the result pins
+     - ``scan_en``, ``scan_in``, ``scan_out`` (57 pins)
+     - M5 and M7, alternating
+   * -
+     -
+     - west, centre
+     - ``apb_``, ``pclk``, ``presetn`` (83 pins)
+     - M6
+   * -
+     -
+     - top face
+     - ``VDD`` (154 shapes), ``VSS`` (143 shapes), ``VDD_SENS`` (2 shapes)
+     - M9
+   * - ``mfib_way``
+     - 145.908 x 198.720
+     - east as drawn, near edge
+     - ``near_key_``, ``near_res_``, ``clk``, ``way_id``, ``scan_`` (350
+       pins)
+     - M2 and M4, alternating
+   * -
+     -
+     - west as drawn, far edge
+     - ``far_key_``, ``far_res_`` (302 pins)
+     - M2 and M4, alternating
+   * -
+     -
+     - top face
+     - ``VDD``, ``VSS``
+     - M5 straps written as landing pieces, and M1
+   * - ``tvsense``
+     - 18.000 x 18.000
+     - west
+     - 28 signal pins
+     - M4
+   * -
+     -
+     - top face
+     - ``VDD_SENS``, ``VSS``, two straps each
+     - M5
+
+The APB pins stand on M6 alone, because their wires cross both west ways,
+over which only M6 and M7 are free. The top places its blocks as follows
+(lower left corners, from the final DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Block
+     - x, y (um)
+     - Orientation
+   * - ``u_way0``
+     - ``mfib_way``
+     - 5.022, 6.480
+     - N
+   * - ``u_way1``
+     - ``mfib_way``
+     - 160.930, 6.480
+     - N
+   * - ``u_sensor``
+     - ``tvsense``
+     - 520.200, 96.864
+     - N
+   * - ``u_way2``
+     - ``mfib_way``
+     - 751.562, 6.480
+     - FN
+   * - ``u_way3``
+     - ``mfib_way``
+     - 907.470, 6.480
+     - FN
+
+The west pair stands as drawn and the east pair is mirrored, so that the
+near edge of every way faces the spine. The channels between neighbouring
+blocks are 10.0 um wide. The top's GDS holds the way's GDS once, and the
+SRAMs and the sensor as empty cells.
+
+Clocks
+------
+
+Each clock enters the top through one pin and is balanced inside the block.
+The top's timing views give the insertion from the clock pin to the
+registers as the minimum and maximum clock tree path, at the smallest input
+transition of their tables (``build/handoff/views.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``mfib``
+     - ``clk``
+     - 335.3 to 399.0
+     - 257.4 to 298.2
+     - 208.9 to 241.8
+   * - ``mfib``
+     - ``pclk``
+     - 284.0 to 312.1
+     - 221.4 to 241.2
+     - 185.3 to 201.5
+   * - ``mfib``
+     - ``sens_clk``
+     - 82.5 to 91.5
+     - 62.5 to 70.0
+     - 51.1 to 57.5
+   * - ``mfib_way``
+     - ``clk``
+     - 145.2 to 186.1
+     - 110.5 to 136.9
+     - 86.9 to 109.6
+
+The budgets of the request, result and APB ports count from the mean clock
+arrival at the block's registers. The registers behind the ports stand close
+to that mean (``make clock-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - SS, spread and worst offset (ps)
+     - FF, spread and worst offset (ps)
+   * - ``req_`` capture
+     - 298
+     - 9.3, +8.6
+     - 6.3, -5.6
+   * - ``res_`` launch
+     - 53
+     - 15.7, +13.9
+     - 6.6, +7.9
+
+The mean ``clk`` arrival at the registers is 393.5 ps at SS and 232.9 ps at
+FF. The sign-off bounds the skew at each level's port registers, and
+measured 10.8 ps at the way and 10.6 ps at the top. A chip-level timer that
+reads the top's timing views gets these insertions from the views. One that
+times the netlist with its SPEF uses the hand-off SDCs, whose numbers hold
+this arrival (*Hand-off package*, section Constraints).
+
+Resets
+------
+
+Each clock domain has its own reset behaviour, and all resets act on the
+flip-flops synchronously, so the clock of a domain must run while its reset
+is applied and released. The cycle counts at the ports are given in
+*Interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset
+     - Sequence
+   * - core, ``clk``
+     - ``rst_n``, asynchronous, active low
+     - Two synchronizer stages and one register of the reset tree follow the
+       pin. The spine stops accepting requests, and the ways take the reset
+       on their key buses, the outer ways one edge after the inner ones. After
+       release every memory is cleared, one row a cycle for 256 cycles, and
+       lookups meanwhile return misses. ``rst_n`` is timed only up to its
+       synchronizer, to one core cycle.
+   * - APB, ``pclk``
+     - ``presetn``, synchronous to ``pclk``, active low
+     - While it is low, ``apb_pready`` is low and the APB registers take their
+       reset values. A transfer in the first ``pclk`` cycle after release
+       completes. It has the 4 ns budget of the APB inputs.
+   * - sensor, ``sens_clk``
+     - none of its own
+     - ``presetn`` resets it through a request that the APB domain holds
+       until the sensor domain acknowledges it. ``sens_clk`` must run for the
+       reset to arrive, and ``sensor ready`` returns about 200 ns after
+       ``presetn`` rises.
+
+A core reset alone leaves the APB registers and the sensor domain as they
+are. An APB reset alone leaves the lookups and the tables as they are.
+Software repeats the tables after either (section After a reset below).
 
 Request port
 ------------
@@ -146,6 +369,76 @@ die. The chip feeds the two bumps from a supply at core voltage. The sensor
 shares ``VSS`` with the core and draws 0.5 mW, and the drop on ``VDD_SENS``
 stays within 1%.
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off measures the power of each level on the activity of the
+sustained workload run (``+test=workload``) at TT. The SRAM and sensor loads
+in these figures are the estimates of *Specification*, section Power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Run
+   * - ``mfib_way``, each of four
+     - 63.40
+     - signoff-1
+   * - ``mfib``, the four ways included
+     - 288.5
+     - signoff-2
+   * - ``VDD_SENS``, the sensor alone
+     - 0.5
+     - estimate of the requirements
+
+The spine with its SRAMs takes 34.9 mW of the top's figure. The static drop
+at the sign-off was 0.28% (``VDD``) and 0.34% (``VSS``) in the way, and 0.84%,
+0.50% and 0.24% (``VDD_SENS``) at the top, against shares of 0.5% and 1.5% of
+the 2% budget of each core rail and 1% on ``VDD_SENS``.
+
+Scan
+----
+
+The block has 28 scan chains, each with its own ``scan_in`` and ``scan_out``
+bit, and one ``scan_en``. The chain of each bit is given in *Interface*,
+section Scan. In shift ``scan_en`` is high and all three clocks run at
+100 MHz. The clock gates pass the clock while ``scan_en`` is high. All resets
+are synchronous and act only through the data inputs of the flip-flops, so
+``rst_n`` and ``presetn`` do not disturb shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0 to 19
+     - five in each way, through the way's ``scan_in`` and ``scan_out``
+     - ``clk``
+     - 525 or 526
+   * - 20 to 25
+     - spine
+     - ``clk``
+     - 387 or 388
+   * - 26
+     - APB domain
+     - ``pclk``
+     - 372
+   * - 27
+     - sensor domain
+     - ``sens_clk``
+     - 34
+
+The chains are stitched after placement. Their order is in the delivered
+netlists and in the chain lists of the package (``mfib_scan_chains.txt`` and
+``mfib_way_scan_chains.txt``), which the placement writes. ``make scan-sim``
+shifted 602 bits through every chain of the top's placed netlist. Paths
+between the three clock domains are not timed for hold, and a capture cycle
+must therefore pulse one clock at a time. The memories and the sensor are not
+on the chains.
+
 Tied and open pins inside the block
 -----------------------------------
 
@@ -169,18 +462,288 @@ chip-level checks and edits.
      - ``far_key_`` and ``near_res_pass_`` outputs
      - unconnected
 
-Scan
-----
+Timing at the boundary
+----------------------
 
-The block has 28 scan chains, each with its own ``scan_in`` and ``scan_out``
-bit, and one ``scan_en``. The chain of each bit and its clock domain are given in
-*Interface*, section Scan, and the chain lengths in *Specification*, section
-Scan. In shift ``scan_en`` is high and all three clocks run at 100 MHz. The
-clock gates pass the clock while ``scan_en`` is high. All resets are synchronous
-and act only through the data inputs of the flip-flops, so ``rst_n`` and
-``presetn`` do not disturb shift.
+Chip-level timing of the block can read its timing views, or its netlist
+and SPEF with the hand-off SDC of the mode and corner. The hand-off SDCs
+give every port delay as a plain number from the clock edge at the port and
+reproduce the slacks of the project's constraints (*Hand-off package*,
+section Constraints).
 
-The chains are stitched after placement, and their order comes with the
-delivered netlist. Paths between the three clock domains are not timed for
-hold, and a capture cycle must therefore pulse one clock at a time. The memories
-and the sensor are not on the chains.
+Flat timing times both levels together, with the way's netlist and SPEF in
+every way instance, in func and shift at SS, TT and FF (``make
+flat-timing``, run record *Flat timing of both levels*). Every session met
+setup and hold. The worst paths were +79 ps of setup (func, SS) and +14 ps
+of hold (FF), both inside ``u_way0``. Every partition crossing met with at
+least 80 ps, including the far way's round trip through the inner way.
+
+Partition port budgets
+----------------------
+
+The way is built against port budgets at its pins, which count from the
+mean clock arrival at its own registers. Its budget SDCs in the package hold
+them with an ideal clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+   * - ``near_key_``, ``far_res_`` inputs
+     - arrive by 450 ps, and not before 0 ps
+     - as in func
+   * - ``far_key_``, ``near_res_`` outputs
+     - needed 600 ps before the next edge, and held 0 ps after it
+     - as in func, in the 10 ns cycle
+   * - ``scan_in``
+     - held at 0 by case analysis
+     - 4 ns each side of the cycle
+   * - ``scan_out``
+     - as the other outputs
+     - 4 ns each side of the cycle
+   * - ``way_id``
+     - tie-off, bounded to 1 ns, no hold
+     - as in func
+   * - ``clk``
+     - within 45 ps of the neighbouring way's clock pin
+     - as in func
+
+``make port-budgets`` takes the time of every way pin from flat timing and
+sets the worst of each port group, over the four ways and the corners SS and
+FF, against these budgets. An input gives its latest and earliest arrival
+from the clock edge as it arrives, on average, at that way's registers (late
+for setup, early for hold). An output gives the latest and earliest arrival
+at the pin that the receiving register takes, counted the same way and with
+the clock uncertainty included, so that its budget is the period less the
+output delay and 30 ps for setup, and 8 ps for hold. A pin with no timed
+path, such as a tied or unconnected one, is left out. The table is the
+output of that target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Late budget (ps)
+     - Latest (ps)
+     - Slack (ps)
+     - Early budget (ps)
+     - Earliest (ps)
+     - Slack (ps)
+     - Worst at (late; early)
+   * - near key
+     - func
+     - 450
+     - 481.4
+     - -31.4
+     - 0
+     - 89.3
+     - +89.3
+     - u_way1/near_key_data[81] SS; u_way3/near_key_data[26] FF
+   * - far key
+     - func
+     - 370
+     - 642.5
+     - +272.5
+     - 8
+     - -19.0
+     - +27.0
+     - u_way1/far_key_data[93] SS; u_way2/far_key_data[143] FF
+   * - near result
+     - func
+     - 370
+     - 469.5
+     - +99.5
+     - 8
+     - -17.6
+     - +25.6
+     - u_way1/near_res_pass_data[8] SS; u_way0/near_res_data[19] FF
+   * - far result
+     - func
+     - 450
+     - 252.5
+     - +197.5
+     - 0
+     - 56.0
+     - +56.0
+     - u_way2/far_res_err SS; u_way1/far_res_data[6] FF
+   * - reset in
+     - func
+     - 450
+     - 313.6
+     - +136.4
+     - 0
+     - 88.3
+     - +88.3
+     - u_way1/near_key_rst_n SS; u_way2/near_key_rst_n FF
+   * - reset out
+     - func
+     - 370
+     - 728.3
+     - +358.3
+     - 8
+     - -33.5
+     - +41.5
+     - u_way1/far_key_rst_n SS; u_way2/far_key_rst_n FF
+   * - scan in
+     - func
+     - held by case analysis
+     - not timed flat
+     -
+     -
+     -
+     -
+     -
+   * - scan out
+     - func
+     - 370
+     - 367.4
+     - -2.6
+     - 8
+     - -98.6
+     - +106.6
+     - u_way2/scan_out[1] SS; u_way0/scan_out[4] FF
+   * - way_id
+     - func
+     - bounded to 1000 ps, no hold
+     - not timed flat
+     -
+     -
+     -
+     -
+     -
+   * - clock
+     - func
+     - 45 between neighbours
+     - 13.9
+     - +31.1
+     -
+     -
+     -
+     - u_way0 and u_way1 SS
+   * - near key
+     - shift
+     - 450
+     - 481.4
+     - -31.4
+     - 0
+     - 89.3
+     - +89.3
+     - u_way1/near_key_data[81] SS; u_way3/near_key_data[26] FF
+   * - far key
+     - shift
+     - 9370
+     - 9642.5
+     - +272.5
+     - 8
+     - -19.0
+     - +27.0
+     - u_way1/far_key_data[93] SS; u_way2/far_key_data[143] FF
+   * - near result
+     - shift
+     - 9370
+     - 9469.5
+     - +99.5
+     - 8
+     - -17.6
+     - +25.6
+     - u_way1/near_res_pass_data[8] SS; u_way0/near_res_data[19] FF
+   * - far result
+     - shift
+     - 450
+     - 252.5
+     - +197.5
+     - 0
+     - 56.0
+     - +56.0
+     - u_way2/far_res_err SS; u_way1/far_res_data[6] FF
+   * - reset in
+     - shift
+     - 450
+     - 313.6
+     - +136.4
+     - 0
+     - 88.3
+     - +88.3
+     - u_way1/near_key_rst_n SS; u_way2/near_key_rst_n FF
+   * - reset out
+     - shift
+     - 9370
+     - 9728.3
+     - +358.3
+     - 8
+     - -33.5
+     - +41.5
+     - u_way1/far_key_rst_n SS; u_way2/far_key_rst_n FF
+   * - scan in
+     - shift
+     - 4000
+     - 4547.4
+     - -547.4
+     - 0
+     - 103.7
+     - +103.7
+     - u_way3/scan_in[3] SS; u_way1/scan_in[1] FF
+   * - scan out
+     - shift
+     - 5970
+     - 5467.4
+     - -502.6
+     - 8
+     - -98.6
+     - +106.6
+     - u_way2/scan_out[1] SS; u_way0/scan_out[4] FF
+   * - way_id
+     - shift
+     - bounded to 1000 ps, no hold
+     - not timed flat
+     -
+     -
+     -
+     -
+     -
+   * - clock
+     - shift
+     - 45 between neighbours
+     - 13.9
+     - +31.1
+     -
+     -
+     -
+     - u_way0 and u_way1 SS
+
+Three budgets are exceeded while flat timing meets:
+
+- The spine's key buses reach the near key pins of ``u_way1`` up to 481 ps
+  after the way's clock, 31 ps past the budget (bit 81, at SS), through five
+  repeaters from the key register at the north centre. The way's own paths
+  from those pins keep 280 ps of slack flat. A way built again against its
+  budget SDC stays safe with this top only if its near key inputs keep more
+  than 31 ps of slack.
+- In shift, the scan ports of the ways see the top's 4 ns budgets at the die
+  edge plus the top's wires and buffers to the way pins, up to 547 ps for
+  ``scan_in`` and 503 ps for ``scan_out``. The budgets of the two levels
+  cannot both hold at their own pins. The scan paths inside the way are
+  short, and shift meets flat with at least 0.64 ns of setup slack.
+- In func, ``scan_out`` of ``u_way2`` is needed 2.6 ps earlier than its
+  budget. The port is read only in shift.
+
+The clock pins of neighbouring ways arrive within 13.9 ps of each other,
+against 45 ps.
+
+Known limits
+------------
+
+- The SRAMs' and the sensor's views are typical only or estimates, so every
+  path through them, the static drop and the power are estimates.
+- The sign-off's DRC deck ran on 467 of the top's 2,332 windows, and its LVS
+  traces the ways' GDS only to their pins.
+- Neither sign-off run planted a fault.
+- The three port budgets above are exceeded in the layouts of the recorded
+  runs, while flat timing meets.
+- The hand-off SDCs were checked in OpenROAD's timer alone. The top's
+  abstract and timing views are not read by any run of the project.
+- The port budgets were measured at SS and FF, and the clock report covers
+  SS and FF. Flat timing also ran at TT.
