@@ -256,6 +256,14 @@ readme-picture:
 	  IMAGE_FILE=doc/images/mfib_layout.png MACRO_LEFS="$(top_macro_lefs)" openroad -no_init -no_splash -exit \
 	  scripts/layout_picture.tcl 2>&1 | tail -1
 
+# the way's picture beside it in the integration notes
+WAY_PICTURE_DEF ?= $(way)/final.def
+.PHONY: way-readme-picture
+way-readme-picture:
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.4 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(WAY_PICTURE_DEF) \
+	  IMAGE_FILE=doc/images/mfib_way_layout.png MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tail -1
+
 # sign-off of every level from the sources, the way first, then the project's
 # own checks; a failure of either stops here and is the next work
 .PHONY: signoff signoff-way signoff-top
@@ -269,13 +277,5 @@ signoff-way: $(way)/final.gds $(way_views)
 signoff-top: signoff-way $(top)/final.gds
 	signoff run signoff/mfib.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
 
-# hand-off views of the partition and the top
-handoff_dir := build/handoff
-.PHONY: handoff
-handoff: $(way)/final.gds $(way_views) $(top)/final.gds $(top_views)
-	mkdir -p $(handoff_dir)/mfib_way $(handoff_dir)/mfib
-	cp $(way)/final.gds $(way)/final.v $(way)/final.spef $(way_views) $(handoff_dir)/mfib_way/
-	cp constraints/mfib_way_func.sdc constraints/mfib_way_shift.sdc constraints/mfib_way_io.sdc $(handoff_dir)/mfib_way/
-	cp $(top)/final.gds $(top)/final.v $(top)/final.spef $(top_views) $(handoff_dir)/mfib/
-	cp constraints/mfib_func.sdc constraints/mfib_shift.sdc constraints/mfib_io.sdc $(handoff_dir)/mfib/
-	cp views/tvsense.lef views/tvsense_ss.lib views/tvsense_tt.lib views/tvsense_ff.lib $(handoff_dir)/mfib/
+# hand-off package of the partition and the top
+include scripts/handoff.mk
