@@ -11,8 +11,8 @@ gds = "build/mfib_way/final.gds"
 [frozen]
 start = "build/mfib_way/5_route.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["load_slew4145"]
-reason = "the ECO stage resizes drivers and reroutes nets; load_slew4145 is the driver that it sized from BUFx3 to BUFx8, which legalisation moved two rows, and no other cell may move"
+except = []
+reason = "the ECO stage resizes drivers and reroutes nets; on this layout it sized one flip-flop, g_channel[1].u_channel.g_memory[1].u_bank.g_group[3].g_used.bucket[0]$_DFF_P_, from SDFHx1 to SDFHx4, and moved no cell"
 
 [[mode]]
 name = "func"
