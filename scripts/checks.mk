@@ -3,10 +3,11 @@ flat_dir := build/flat
 SIGNOFF_TOP_DIR ?= build/signoff/mfib
 
 .PHONY: checks check-targets check-way-targets check-top-targets check-sensor flat-timing clock-report
-.PHONY: test-checks test-check-targets test-check-sensor test-flat-timing test-clock-report
+.PHONY: hold-groups hold-way-groups hold-top-groups
+.PHONY: test-checks test-check-targets test-check-sensor test-flat-timing test-clock-report test-hold-groups
 
-checks: check-targets check-sensor flat-timing clock-report handoff-check
-test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report test-handoff-check
+checks: check-targets check-sensor flat-timing clock-report handoff-check hold-groups
+test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report test-handoff-check test-hold-groups
 
 # utilization, outline, channels and SLVT share of the final layouts
 way_cells := $(checks_dir)/mfib_way/cells.txt
@@ -44,6 +45,17 @@ clock-report: clock-report-ss clock-report-ff
 clock-report-ss clock-report-ff: clock-report-%: $(flat_inputs)
 	$(call layout,$(flat_env) REPORTS_DIR=$(checks_dir)/mfib $(call session_env,func-$*),scripts/clock_report.tcl,$(checks_dir)/mfib/clock_report_$*.log)
 
+# hold cells of the final layouts by endpoint group, split at the tree stage
+hold-groups: hold-way-groups hold-top-groups
+
+hold-way-groups: $(way)/6_final.odb
+	$(call layout,$(way_env) LEVEL=mfib_way LAYOUT=$(way)/6_final.odb TREE_DEF=$(way)/4_cts.def \
+	  REPORT_FILE=$(checks_dir)/mfib_way/hold_groups.txt,scripts/hold_groups.tcl,$(checks_dir)/mfib_way/hold_groups.log)
+
+hold-top-groups: $(top)/6_final.odb
+	$(call layout,$(top_env) LEVEL=mfib LAYOUT=$(top)/6_final.odb TREE_DEF=$(top)/4_cts.def \
+	  REPORT_FILE=$(checks_dir)/mfib/hold_groups.txt,scripts/hold_groups.tcl,$(checks_dir)/mfib/hold_groups.log)
+
 # known faults
 # Each check must fail once on a planted fault and name what it missed.
 test_dir := $(checks_dir)/tests
@@ -71,3 +83,17 @@ test-clock-report:
 	  echo "clock_report passed with the clock of u_way1 twice as slow"; exit 1; \
 	fi
 	grep -q 'MISS SS spine to u_way1 key' $(test_dir)/clock_report.log
+
+hold_case := tests/cases/mfib_way_loose_hold_cell.def
+
+test-hold-groups:
+	if $(call layout,$(way_env) LEVEL=mfib_way LAYOUT=$(hold_case) TREE_DEF=$(hold_case) \
+	  REPORT_FILE=$(test_dir)/hold_groups.txt,scripts/hold_groups.tcl,$(test_dir)/hold_groups.log); then \
+	  echo "hold_groups passed a hold cell that feeds nothing"; exit 1; \
+	fi
+	grep -q 'hold_groups: hold2 feeds no endpoint' $(test_dir)/hold_groups.log
+	if $(call layout,$(way_env) LEVEL=mfib_way LAYOUT=$(hold_case) TREE_DEF=$(test_dir)/no_such_stage.def \
+	  REPORT_FILE=$(test_dir)/hold_groups.txt,scripts/hold_groups.tcl,$(test_dir)/hold_groups_missing.log); then \
+	  echo "hold_groups passed without the tree stage's DEF"; exit 1; \
+	fi
+	grep -q 'hold_groups: missing $(test_dir)/no_such_stage.def' $(test_dir)/hold_groups_missing.log
