@@ -46,6 +46,31 @@ proc clock_domain {inst} {
   error "scan: no clock port found behind [$inst getName]"
 }
 
+# clock gate behind a flip-flop, through buffers, or the clock port when
+# none stands between
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return [$source getName]
+    } elseif {[is_buffer $source]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "scan: no clock gate or port found behind [$inst getName]"
+}
+
 # Items are ordered along horizontal bands, east and west in turn. N items
 # over W x H in bands of height h need about W H / h of wire along the bands
 # and N h / 3 across them, which is least at h = sqrt(3 W H / N).
@@ -122,6 +147,38 @@ proc distance {inst point} {
   return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
 }
 
+# The flip-flops behind one clock gate are stitched together before the
+# chain moves on to the next gate. A link from one gate's flip-flops to
+# another's joins branches that part near the root of the tree, and the
+# derates on both branches then cost more hold than the bare link gives. The
+# gates are taken in serpentine order of their centres, and each group is
+# walked from the end nearer the last flip-flop of the group before.
+proc gate_order {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set xs [lmap inst $members {lindex [centre $inst] 0}]
+    set ys [lmap inst $members {lindex [centre $inst] 1}]
+    lappend centres [list $gate [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set order {}
+  foreach gate [serpentine $centres] {
+    set walk [serpentine [lmap inst [dict get $groups $gate] {list $inst {*}[centre $inst]}]]
+    if {[llength $order] > 0} {
+      set last [centre [lindex $order end]]
+      if {[distance [lindex $walk end] $last] < [distance [lindex $walk 0] $last]} {
+        set walk [lreverse $walk]
+      }
+    }
+    lappend order {*}$walk
+  }
+  return $order
+}
+
 # chain order
 # A synchronizer's first stage is kept just ahead of its own second stage,
 # so that its output feeds no other flip-flop and no chain ends on it. Each
@@ -132,7 +189,7 @@ dict for {domain bits} $scan_chains {
   if {![dict exists $domains $domain]} {
     error "scan: no flip-flops on $domain"
   }
-  set order [serpentine [lmap inst [dict get $domains $domain] {list $inst {*}[centre $inst]}]]
+  set order [gate_order [dict get $domains $domain]]
 
   set first_stages {}
   foreach inst $order {
