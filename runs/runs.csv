@@ -41,3 +41,5 @@ rebuild-1,mfib_way,6_final,0.088,0.000,0.013,0,0,28995,make signoff from an empt
 rebuild-1,mfib,6_final,0.089,0.000,0.015,0,0,224042,make signoff from an empty build folder at aec126c: SIGNOFF PASS with levels and record compared; figures equal to signoff-2; scan shift and four-state simulations and make checks pass
 sensor-place,mfib,3_place,0.113,0.000,-0.006,0.099,,224042,sensor inputs launched on the falling edge of sens_clk; chain 27 with its 8 falling-edge flip-flops first; way views as in rebuild-1
 sensor-cts,mfib,4_cts,0.101,0.000,0.020,,,224042,no delay cell on the sensor inputs (12 or 13 each before); 1357 hold buffers against 1683; worst hold before repair -0.073 at a request input
+hold-1,mfib_way,6_final,0.058,0.000,0.016,0,0,28995,scratch build from 2_pdn with the scan chains stitched by clock gate; figures from the flow's extraction; sign-off not run; 569 hold cells against 510; 17 on shift links against 202
+hold-1,mfib,6_final,0.114,0.000,0.015,0,0,224042,the same build with the way views of signoff-1; 1292 hold cells against 3026; 228 on shift links against 1065
