@@ -303,6 +303,23 @@ proc row_count {rows key} {
 
 # table
 set groups {{request inputs} {scan inputs} sensor internal}
+
+# subgroups listed even when empty
+if {$level eq "mfib"} {
+  set listed {
+    {request inputs} {req_* {apb_* and presetn}}
+    {scan inputs} {{from scan_in ports} {shift links}}
+    sensor {{en pin} {start pin} {trim pin}}
+    internal {{way pins} {SRAM pins} {output ports} flip-flops}
+  }
+} else {
+  set listed {
+    {request inputs} {near_key_* far_res_*}
+    {scan inputs} {{from scan_in ports} {shift links}}
+    sensor {}
+    internal {{SRAM pins} {output ports} flip-flops}
+  }
+}
 set report [open $::env(REPORT_FILE) w]
 puts $report "Hold cells of $level in $layout, $count in all"
 puts $report "Tree stage cells are those named in $tree_def, later ones were added from global routing on."
@@ -310,13 +327,21 @@ puts $report ""
 puts $report [format "%-16s %-22s %7s %7s %7s %9s" group subgroup cells tree later endpoints]
 set totals {tree 0 later 0}
 foreach group $groups {
-  set subgroups [lsort -unique [lmap key [dict keys $rows] {expr {[lindex $key 0] eq $group ? [lindex $key 1] : [continue]}}]]
+  set subgroups [dict get $listed $group]
+  foreach key [dict keys $rows] {
+    if {[lindex $key 0] eq $group && [lindex $key 1] ni $subgroups} {
+      lappend subgroups [lindex $key 1]
+    }
+  }
   set group_tree 0
   set group_later 0
   foreach subgroup $subgroups {
     set tree [row_count $rows [list $group $subgroup tree]]
     set later [row_count $rows [list $group $subgroup later]]
-    set ends [dict size [dict get $endpoints [list $group $subgroup]]]
+    set ends 0
+    if {[dict exists $endpoints [list $group $subgroup]]} {
+      set ends [dict size [dict get $endpoints [list $group $subgroup]]]
+    }
     puts $report [format "%-16s %-22s %7d %7d %7d %9d" $group $subgroup [expr {$tree + $later}] $tree $later $ends]
     incr group_tree $tree
     incr group_later $later
