@@ -357,14 +357,19 @@ Die
 The die is a 5:1 rectangle with its long axis east to west, between the
 ingress pipeline to the north and the replication engine to the south. From west
 to east it holds ``u_way0``, ``u_way1``, the spine, ``u_way2`` and ``u_way3``,
-with 10 um channels between them and a 5 um margin inside the die edge. The way
-is drawn with its near edge on the west. The near edge of each way faces toward
-the spine, which puts the east pair as drawn and mirrors the west pair.
+with 10 um channels between them. The way is drawn with its near edge on the
+east, as ``u_way0`` and ``u_way1`` stand, and the east pair is mirrored so that
+the near edge of each way faces the spine.
 
 The way sets the height. Two rows of memories 84.0 um high and a 30 um band
 give a core of 198.0 um, rounded up to 734 rows of 0.27 um (198.18 um). One row
-of margin above and below makes the way 198.72 um high. The die is then
-198.72 + 2 x 5 = 208.72 um high and 5 x 208.72 = 1,043.6 um long.
+of margin above and below makes the way 198.72 um high. The top's core is
+exactly as high as a way. Its margins are 5.022 um at the west and east edges
+(93 sites) and 6.48 um at the north and south edges, a whole number of the
+2.16 um period that rows and M4 tracks share, so that the ways' pins land on
+the top's tracks. The die is then 198.72 + 2 x 6.48 = 211.68 um high and
+5 x 211.68 = 1,058.4 um long, 224,042 um2. The outline is fixed at these
+figures, and the top's sign-off holds the die area to at most 224,100 um2.
 
 Way
 ~~~
@@ -375,21 +380,30 @@ width is
 
   W = (14,044.8 um2 + cell area) / (0.54 x 198.18 um)
 
-which is 141 um for 1,000 um2 of cells and 169 um for 4,000 um2. The floorplan
-computes W from the synthesized cell area. Taps, and the cells that the clock
-tree and repair add later, raise the figure after placement. The spine takes
-the rest of the length, 1,043.6 - 2 x 5 - 4 x 10 - 4W, which is 431 um at
-W = 141 um and 319 um at W = 169 um. The spine holds seven memories of
-5,769 um2 in all and about 11,000 cells, and has spare area.
+where the cell area is that of the routed way, standard cells and taps. Routing
+holds more cells than synthesis gives: the first routed way held 1,862.9 um2 of
+logic cells and 123.9 um2 of taps against 1,568.8 um2 synthesized, scan
+flip-flops included, and stood at 55.4% on a core sized from the synthesized
+area. With the routed 1,986.8 um2,
+
+  W = 16,031.6 um2 / 107.02 um = 149.80 um,
+
+rounded up to 2,775 sites of 0.054 um, 149.85 um. The routed way must stand
+within half a point of 54%. The spine takes the rest of the length,
+1,058.4 - 2 x 5.022 - 4 x 10 - 4 x 149.85 = 409.0 um. It holds seven memories
+of 5,769 um2 in all and about 7,000 cells, and has spare area.
 
 The memories stand in two rows of five columns. Memory ``m`` is in column
 ``m`` div 2, counted from the far edge, in the north row for even ``m``. All
 pins of a memory are on one vertical edge on M4, with the read pins in the
 lower part of that edge. The north row is upright and the south row is
 flipped, and both rows read toward the band between them. Columns 0 and 1,
-and columns 2 and 3, face each other across two channels of equal width,
-which serve four memories each. Column 4 alone faces a narrower channel
-along the near edge.
+and columns 2 and 3, face each other across channels A and B of 24.894 um,
+which serve four memories each. Column 4 alone faces channel C along the near
+edge, which takes the rest of the core, 16.462 um. A and B keep the width with
+which the way first closed, because a wider core shared out evenly drew cells
+into the band over columns 1 and 2, the only path east and west between A and
+B, and global routing overflowed there (run record Way at 54%).
 
 .. list-table::
    :header-rows: 1

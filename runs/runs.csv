@@ -43,3 +43,11 @@ sensor-place,mfib,3_place,0.113,0.000,-0.006,0.099,,224042,sensor inputs launche
 sensor-cts,mfib,4_cts,0.101,0.000,0.020,,,224042,no delay cell on the sensor inputs (12 or 13 each before); 1357 hold buffers against 1683; worst hold before repair -0.073 at a request input
 hold-1,mfib_way,6_final,0.058,0.000,0.016,0,0,28995,scratch build from 2_pdn with the scan chains stitched by clock gate; figures from the flow's extraction; sign-off not run; 569 hold cells against 510; 17 on shift links against 202
 hold-1,mfib,6_final,0.114,0.000,0.015,0,0,224042,the same build with the way views of signoff-1; 1292 hold cells against 3026; 228 on shift links against 1065
+w1,mfib_way,5_route,,,,401,,29776,core sized from the routed cells (149.85 um) with the extra width shared 2:2:1; global route left 401 edges short of tracks along column 2 and over columns 1 and 2 (GRT-0116)
+x1,mfib_way,5_1_grt,,,,14,,29776,as w1 with a 35% partial placement blockage over the band above columns 1 and 2; cells pushed east and 14 edges short near (106.0 110.6)
+x2,mfib_way,5_1_grt,0.020,0.000,0.015,0,,29776,channels A and B kept at 24.894 um and C taking the rest (16.462 um); no overflow; taken
+w2,mfib_way,5_eco,0.035,0.000,0.015,0,4,29776,x2 through detailed route (clean); two nets over the slew limit detoured round the south read-pin corner of column 2; the ECO's reroute left four shorts there
+x3,mfib_way,5_eco,,,,0,,29776,as w2 with the regular straps 0.144 um further west as in pdn-9; one net detoured at the same corner; the ECO found no legal site for the resized flip-flop
+x5,mfib_way,5_eco,0.027,0.000,0.013,0,0,29776,as w2 with no strap stacks within 0.5 um of a pin edge for 8 um into the band; one net detoured at the same corner; the ECO ended clean
+x6,mfib_way,5_1_grt,,,,2825,,29776,as w2 with each channel's key copy registers moved onto their loads; global route left 2825 edges short of tracks; not taken
+w3,mfib_way,6_final,0.043,0.000,0.015,0,0,29776,w2 with the ECO stage's room for a resized cell and second route: one flip-flop sized SDFHx1 to SDFHx4 and clean; utilization 53.95%
