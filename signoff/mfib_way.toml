@@ -12,7 +12,7 @@ gds = "build/mfib_way/final.gds"
 start = "build/mfib_way/5_route.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = []
-reason = "the ECO stage resizes drivers and reroutes nets; on this layout it sized one flip-flop, g_channel[1].u_channel.g_memory[1].u_bank.g_group[3].g_used.bucket[0]$_DFF_P_, from SDFHx1 to SDFHx4, and moved no cell"
+reason = "the ECO stage may only resize drivers and reroute nets; on this layout it found no slew miss and changed nothing, so no cell is excepted"
 
 [[mode]]
 name = "func"
