@@ -28,6 +28,7 @@ mode_sdc = constraints/$(1)_io.sdc constraints/$(1)_$(2).sdc
 define handoff_sdc_rules
 $(handoff_dir)/$(1)/$(1)_$(2)_$(3).sdc: scripts/handoff_sdc.tcl $(timing_scripts) flow/$(1)/setup.tcl \
   $(call mode_sdc,$(1),$(2)) $(level_inputs_$(1))
+	mkdir -p $$(@D)
 	$$(call level_timing,$(level_env_$(1)) CORNER=$(3) SDC_FILES="$(call mode_sdc,$(1),$(2))" SDC_OUTPUT=$$@,scripts/handoff_sdc.tcl,$(handoff_log)/$(1)_$(2)_$(3)_sdc.log)
 
 $(handoff_log)/$(1)_$(2)_$(3)_project.tsv: scripts/handoff_slacks.tcl $(timing_scripts) flow/$(1)/setup.tcl \
@@ -71,6 +72,7 @@ test-handoff-check: $(handoff_log)/mfib_way_func_ss_project.tsv $(handoff_dir)/m
 budget_sdcs := $(foreach mode,$(modes),$(handoff_dir)/mfib_way/mfib_way_budget_$(mode).sdc)
 $(handoff_dir)/mfib_way/mfib_way_budget_%.sdc: scripts/handoff_sdc.tcl $(timing_scripts) flow/mfib_way/setup.tcl \
   constraints/mfib_way_io.sdc constraints/mfib_way_func.sdc constraints/mfib_way_shift.sdc $(level_inputs_mfib_way)
+	mkdir -p $(@D)
 	$(call level_timing,$(level_env_mfib_way) CORNER=ss IDEAL_CLOCKS=1 SDC_FILES="$(call mode_sdc,mfib_way,$*)" \
 	  SDC_OUTPUT=$@,scripts/handoff_sdc.tcl,$(handoff_log)/mfib_way_budget_$*_sdc.log)
 
