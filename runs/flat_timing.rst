@@ -1,14 +1,17 @@
 Flat timing of both levels
 ==========================
 
-The routed top and the routed way of the recorded runs signoff-1 and
-signoff-2 were timed flat in both modes at SS, TT and FF (``make
-flat-timing``). Each session links both final netlists with the hierarchy
-kept, reads the top's SPEF for the top and the way's SPEF into each of
-``u_way0`` to ``u_way3``, and applies the top's constraints of its mode. Every
-loaded net carried parasitics in every session. The sessions ran in the
-router's timer, about five seconds each, and their reports stand in
-``build/flat``. These figures are to be renewed on the release layouts.
+The routed top and the routed way of the layouts of run all-2 (commit
+8b28065) were timed flat in both modes at SS, TT and FF (``make
+flat-timing``). In these layouts the way is 149.85 um wide at 53.94%
+utilization, the spine is 15.8 um narrower than before, the sensor's inputs
+launch on the falling edge of ``sens_clk``, and the scan chains are stitched
+clock gate by clock gate. Each session links both final netlists with the
+hierarchy kept, reads the top's SPEF for the top and the way's SPEF into each
+of ``u_way0`` to ``u_way3``, and applies the top's constraints of its mode.
+Every loaded net carried parasitics in every session. The sessions ran in
+the router's timer with four threads, a few seconds each, and their reports
+stand in ``build/flat``.
 
 Results
 -------
@@ -24,46 +27,50 @@ Every session met setup and hold.
      - Worst hold (ns)
    * - func
      - SS
-     - +0.079
-     - +0.042
+     - +0.048
+     - +0.037
    * - func
      - TT
-     - +0.234
-     - +0.023
+     - +0.220
+     - +0.026
    * - func
      - FF
-     - +0.286
-     - +0.014
+     - +0.270
+     - +0.015
    * - shift
      - SS
-     - +0.644
-     - +0.042
+     - +0.674
+     - +0.037
    * - shift
      - TT
-     - +0.767
-     - +0.023
+     - +0.785
+     - +0.026
    * - shift
      - FF
-     - +0.834
-     - +0.014
+     - +0.847
+     - +0.015
 
 .. code-block:: text
 
-   worst setup func SS +0.079 ns from u_way0/g_channel[1].u_channel.g_memory[0].u_bank.g_group[3]
-     .g_used.bucket[11]$_DFF_P_/QN to u_way0/near_res_data[16]$_DFF_P_/D
-   worst hold func FF +0.014 ns from u_way0/probe_key[246]$_DFF_P_/QN
-     to u_way0/g_channel[1].u_channel.g_key[209].g_copy.copy$_DFF_P_/SI
-   worst setup func TT +0.234 ns from req_valid to u_request.u_request_gate.u_icg/ENA
-   worst setup shift SS +0.644 ns from u_update.u_apb.g_stage[5].held[24]$_DFF_P_/QN
-     to u_update.u_core.g_data[5].held[24]$_SDFF_PP0_/D
+   worst setup func SS +0.048 ns from u_way2/g_channel[1].u_channel.g_memory[1].u_bank.g_group[2]
+     .g_used.bucket[13]$_DFF_P_/QN to u_way2/near_res_data[24]$_DFF_P_/D
+   worst hold func SS +0.037 ns from u_way0/key_data[210]$_DFF_P_/QN to u_way0/key_data[245]$_DFF_P_/SI
+   worst setup func FF +0.270 ns from req_rpf_iif[2] to u_request.request_rpf_iif[2]$_DFF_P_/D
+   worst hold func FF +0.015 ns from u_reset.u_sync.stage1$_DFF_P_/QN to u_reset.u_sync.stage2$_DFF_P_/D
+   worst setup shift SS +0.674 ns from u_update.u_apb.g_stage[7].held[12]$_DFF_P_/QN
+     to u_update.u_core.g_data[7].held[12]$_SDFF_PP0_/D
 
-The worst functional paths at SS and FF lie inside ``u_way0``: the slot
-compare into the result register, and a key copy of a channel at FF. The way's
-own timing on the same SPEF gives them +78.7 ps and +14.4 ps (*Hand-off
-package*, section Check of the constraints). In shift the worst setup path is
-a bounded crossing from ``pclk`` to ``clk``, and the worst hold path in both
-modes at SS is a scan link between two registers of the command row in the
-spine.
+The worst functional setup path at SS lies inside ``u_way2``: the slot
+compare of a bucket register into the result register, the same path as in
+the earlier run but in another way. The way's own timing on the same SPEF
+gives it +47.9 ps (*Hand-off package*, section Check of the constraints).
+Its last cell is a hold cell added on global routes (``hold5142``, 35.0 ps
+at SS), which the path can afford. The worst hold path at SS and TT is a
+scan link between two key registers of a way, and at FF the two stages of
+the core reset synchronizer in the spine (+14.8 ps in the top's own timing).
+At TT and FF the worst setup path runs from the ``req_rpf_iif`` input into
+its capture register. In shift the worst setup path is a bounded crossing
+from ``pclk`` to ``clk``.
 
 Partition crossings
 -------------------
@@ -84,63 +91,113 @@ inner way's pass register and from there to the spine.
      - Hold TT (ns)
      - Hold FF (ns)
    * - key out, spine to inner way
-     - +0.265
-     - +0.504
-     - +0.633
-     - +0.238
-     - +0.165
-     - +0.121
+     - +0.256
+     - +0.503
+     - +0.638
+     - +0.254
+     - +0.167
+     - +0.112
    * - result back, inner way to spine
-     - +0.359
-     - +0.564
-     - +0.678
-     - +0.224
-     - +0.157
-     - +0.114
+     - +0.297
+     - +0.518
+     - +0.638
+     - +0.197
+     - +0.142
+     - +0.106
    * - far key forward, inner way to outer way
-     - +0.426
-     - +0.595
-     - +0.680
-     - +0.231
-     - +0.159
-     - +0.115
+     - +0.385
+     - +0.554
+     - +0.641
+     - +0.266
+     - +0.197
+     - +0.149
    * - far result in, outer way to inner way
-     - +0.522
-     - +0.668
-     - +0.749
-     - +0.156
-     - +0.110
-     - +0.081
+     - +0.449
+     - +0.628
+     - +0.724
+     - +0.198
+     - +0.126
+     - +0.084
    * - far result back, inner way to spine
-     - +0.283
-     - +0.512
-     - +0.635
-     - +0.313
-     - +0.218
-     - +0.158
+     - +0.248
+     - +0.485
+     - +0.613
+     - +0.302
+     - +0.217
+     - +0.163
 
-In shift every crossing has the same hold slack and about 9 ns more setup
-slack, because the clocks run at 10 ns.
+In shift every crossing has the same hold slack and 9 ns more setup slack,
+because the clocks run at 10 ns.
 
 .. code-block:: text
 
-   key out setup func SS +0.265 ns from u_request.west_key_data[122]$_DFF_P_/QN
-     to u_way1/key_data[122]$_DFF_P_/D
-   far result back setup func SS +0.283 ns from u_way1/near_res_pass_data[8]$_DFF_P_/QN
-     to u_way_merge.way0_data[8]$_DFF_P_/D
-   far result in hold func FF +0.081 ns from u_way0/near_res_data[6]$_DFF_P_/QN
-     to u_way1/near_res_pass_data[6]$_DFF_P_/D
+   key out setup func SS +0.256 ns from u_request.east_key_data[150]$_DFF_P_/QN
+     to u_way2/key_data[150]$_DFF_P_/D
+   far result back setup func SS +0.248 ns from u_way2/near_res_pass_err$_DFF_P_/QN
+     to u_way_merge.way3_err$_DFF_P_/D
+   far result in hold func FF +0.084 ns from u_way3/near_res_data[6]$_DFF_P_/QN
+     to u_way2/near_res_pass_data[6]$_DFF_P_/D
 
 ``make view-crossings`` times the same crossings on the routed top with the
 ways as their timing views. At SS, TT and FF in func the views came within
-6 ps of these figures on every crossing, so the way's views stand closely for
-its netlist at the boundary. ``make port-budgets`` takes the time of every way
-pin from the same kind of session. The spine's key buses reach ``u_way1`` up to
-31 ps after the way's 450 ps input budget at SS while the paths meet
-(*Integration notes*, section Partition port budgets).
+6 ps of these figures on all 30 crossing checks, so the way's views stand
+closely for its netlist at the boundary. ``make port-budgets`` takes the
+time of every way pin from the same kind of session. The key buses now reach
+every way inside its 450 ps input budget, the latest at 438.6 ps
+(``u_way2/near_key_data[171]``, SS), and only the scan ports in shift exceed
+their budgets (*Integration notes*, section Partition port budgets).
 
 History
 -------
+
+Signoff-1 and signoff-2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of the earlier sign-off runs signoff-1 (way) and signoff-2
+(top) had a way of 145.908 um at 55.44% utilization, chains stitched by
+position alone and the sensor's inputs launched on the rising edge. They met
+in every session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-1 and signoff-2
+     - all-2
+   * - worst setup, func SS
+     - +0.079 ns, ``u_way0``
+     - +0.048 ns, ``u_way2``
+   * - worst setup, func TT
+     - +0.234 ns
+     - +0.220 ns
+   * - worst setup, func FF
+     - +0.286 ns
+     - +0.270 ns
+   * - worst hold, func SS
+     - +0.042 ns
+     - +0.037 ns
+   * - worst hold, func FF
+     - +0.014 ns
+     - +0.015 ns
+   * - worst setup, shift SS
+     - +0.644 ns
+     - +0.674 ns
+   * - least crossing slack, setup
+     - +0.265 ns (key out, SS)
+     - +0.248 ns (far result back, SS)
+   * - least crossing slack, hold
+     - +0.081 ns (far result in, FF)
+     - +0.084 ns (far result in, FF)
+   * - near key inputs against 450 ps
+     - 481.4 ps, 31 ps past
+     - 438.6 ps, 11 ps inside
+
+The slot compare path lost 31 ps at SS, and in these layouts it ends in a
+hold cell of 35 ps. The latest near key input arrives 43 ps sooner, with the
+near edge of each inner way 7.9 um nearer the centre of the die.
+
+First run
+~~~~~~~~~
 
 The first flat run took the top of route-1, which had been built against
 earlier views of the way, with the way's later netlist and parasitics, at SS
@@ -168,7 +225,7 @@ constraints (route-2), as the way's had been after its first sign-off.
 
    * - Figure
      - First run, route-1 top
-     - This run, signoff-2 top
+     - signoff-2 top
    * - worst setup, func SS
      - +0.067 ns
      - +0.079 ns
@@ -193,5 +250,5 @@ sensor are read through their typical or estimated views at every corner, so
 paths through them are estimates. The sessions read the top's constraints in
 the router's timer, which times the top's referenced output delays against
 the early clock arrival, more tightly than the sign-off (*Tools*, section
-Notes). The release layouts, with the wider way and the narrower spine, have
-not yet been timed flat.
+Notes). The sign-off's own timing of the layouts of run all-2 comes from the
+recorded runs and is not repeated here.
