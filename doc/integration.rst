@@ -8,9 +8,10 @@ takes the results. It is delivered as a hardened block that contains the four
 way partitions (``mfib_way``) and the sensor, with the views listed in
 *Hand-off package*. What each port does is given in *Interface*.
 
-Figures in this manual come from the layouts of the recorded runs signoff-1
-(the way) and signoff-2 (the top), and are renewed when the release layouts
-are built. The target named beside each figure produces it again.
+Figures in this manual come from the layouts of run all-2 (commit 8b28065),
+except power, static drop and the sign-off's own slack and skew, which are
+those of the recorded runs. The target named beside each figure produces it
+again.
 
 .. image:: images/mfib_layout.png
    :alt: routed top level, ways west to east with the spine in the middle
@@ -23,6 +24,8 @@ The pictures show the routed top and the routed way at their own scales.
 ``make way-readme-picture`` draws the way from its final DEF. In the way,
 the ten memories stand in two rows of five columns with the band between
 them, and the near edge (east as drawn) carries the key and result pins.
+The channels between the memory columns are 24.894 um (A and B) and
+16.462 um (C, along the near edge).
 
 Outline and pins
 ----------------
@@ -66,7 +69,7 @@ pins in ``build/handoff/views.txt``.
      - ``VDD`` (154 shapes), ``VSS`` (143 shapes), ``VDD_SENS`` (2 shapes)
      - M9
    * - ``mfib_way``
-     - 145.908 x 198.720
+     - 149.850 x 198.720
      - east as drawn, near edge
      - ``near_key_``, ``near_res_``, ``clk``, ``way_id``, ``scan_`` (350
        pins)
@@ -109,7 +112,7 @@ over which only M6 and M7 are free. The top places its blocks as follows
      - N
    * - ``u_way1``
      - ``mfib_way``
-     - 160.930, 6.480
+     - 164.872, 6.480
      - N
    * - ``u_sensor``
      - ``tvsense``
@@ -117,16 +120,17 @@ over which only M6 and M7 are free. The top places its blocks as follows
      - N
    * - ``u_way2``
      - ``mfib_way``
-     - 751.562, 6.480
+     - 743.678, 6.480
      - FN
    * - ``u_way3``
      - ``mfib_way``
-     - 907.470, 6.480
+     - 903.528, 6.480
      - FN
 
 The west pair stands as drawn and the east pair is mirrored, so that the
 near edge of every way faces the spine. The channels between neighbouring
-blocks are 10.0 um wide. The top's GDS holds the way's GDS once, and the
+ways are 10.0 um wide, and the spine between ``u_way1`` and ``u_way2`` is
+428.956 um wide. The top's GDS holds the way's GDS once, and the
 SRAMs and the sensor as empty cells.
 
 Clocks
@@ -147,28 +151,30 @@ transition of their tables (``build/handoff/views.txt``).
      - FF (ps)
    * - ``mfib``
      - ``clk``
-     - 335.3 to 399.0
-     - 257.4 to 298.2
-     - 208.9 to 241.8
+     - 362.8 to 432.5
+     - 280.5 to 327.5
+     - 231.4 to 273.5
    * - ``mfib``
      - ``pclk``
-     - 284.0 to 312.1
-     - 221.4 to 241.2
-     - 185.3 to 201.5
+     - 264.7 to 291.0
+     - 206.5 to 224.1
+     - 172.2 to 186.0
    * - ``mfib``
      - ``sens_clk``
-     - 82.5 to 91.5
-     - 62.5 to 70.0
-     - 51.1 to 57.5
+     - 74.4 to 93.8
+     - 57.6 to 70.1
+     - 47.8 to 56.9
    * - ``mfib_way``
      - ``clk``
-     - 145.2 to 186.1
-     - 110.5 to 136.9
-     - 86.9 to 109.6
+     - 167.5 to 202.5
+     - 128.7 to 152.8
+     - 104.2 to 124.6
 
 The budgets of the request, result and APB ports count from the mean clock
-arrival at the block's registers. The registers behind the ports stand close
-to that mean (``make clock-report``).
+arrival at the block's registers. ``make clock-report`` times both levels
+flat and takes the mean over all 12,878 registers on ``clk``, those of the
+ways included. It is 418.7 ps at SS and 258.0 ps at FF. The registers
+behind the ports stand close to that mean.
 
 .. list-table::
    :header-rows: 1
@@ -179,19 +185,55 @@ to that mean (``make clock-report``).
      - FF, spread and worst offset (ps)
    * - ``req_`` capture
      - 298
-     - 9.3, +8.6
-     - 6.3, -5.6
+     - 4.7, +9.4
+     - 6.5, -4.8
    * - ``res_`` launch
      - 53
-     - 15.7, +13.9
-     - 6.6, +7.9
+     - 14.1, +10.9
+     - 4.9, -3.7
 
-The mean ``clk`` arrival at the registers is 393.5 ps at SS and 232.9 ps at
-FF. The sign-off bounds the skew at each level's port registers, and
-measured 10.8 ps at the way and 10.6 ps at the top. A chip-level timer that
-reads the top's timing views gets these insertions from the views. One that
-times the netlist with its SPEF uses the hand-off SDCs, whose numbers hold
-this arrival (*Hand-off package*, section Constraints).
+Inside each way the tree takes 184.3 to 184.7 ps at SS and 105.4 to 105.6 ps
+at FF from the way's clock pin to the mean of its 2,636 registers, which
+spread over 26.3 ps at SS and 14.7 ps at FF. The inner ways get their clock
+about 17 ps later than the outer ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Clock pin, SS (ps)
+     - Registers from the mean, SS (ps)
+     - Clock pin, FF (ps)
+     - Registers from the mean, FF (ps)
+   * - ``u_way0``
+     - 222.2
+     - -28.5 to -2.3
+     - 143.5
+     - -14.2 to +0.5
+   * - ``u_way1``
+     - 239.5
+     - -11.5 to +14.8
+     - 159.8
+     - +2.0 to +16.6
+   * - ``u_way2``
+     - 241.1
+     - -10.0 to +16.2
+     - 161.5
+     - +3.6 to +18.2
+   * - ``u_way3``
+     - 223.4
+     - -27.4 to -1.1
+     - 144.8
+     - -12.9 to +1.8
+
+The registers on the two sides of each partition boundary are at most
+21.1 ps apart at SS (``u_way3`` to ``u_way2``, result) and 21.8 ps at FF
+(spine to ``u_way2``, key), against a bound of 45 ps. The sign-off bounds
+the skew at each level's port registers, and its figures are those of the
+recorded runs. A chip-level timer that reads the top's timing views gets
+these insertions from the views. One that times the netlist with its SPEF
+uses the hand-off SDCs, whose numbers hold the arrival of the reference
+register (*Hand-off package*, section Constraints).
 
 Resets
 ------
@@ -374,28 +416,15 @@ Power on the workload
 
 The sign-off measures the power of each level on the activity of the
 sustained workload run (``+test=workload``) at TT. The SRAM and sensor loads
-in these figures are the estimates of *Specification*, section Power.
+in these figures are the estimates of *Specification*, section Power. The
+figures of the way and of the top, the four ways included, are those of the
+recorded runs. The sensor alone draws 0.5 mW on ``VDD_SENS``, the estimate of
+the requirements.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Power (mW)
-     - Run
-   * - ``mfib_way``, each of four
-     - 63.40
-     - signoff-1
-   * - ``mfib``, the four ways included
-     - 288.5
-     - signoff-2
-   * - ``VDD_SENS``, the sensor alone
-     - 0.5
-     - estimate of the requirements
-
-The spine with its SRAMs takes 34.9 mW of the top's figure. The static drop
-at the sign-off was 0.28% (``VDD``) and 0.34% (``VSS``) in the way, and 0.84%,
-0.50% and 0.24% (``VDD_SENS``) at the top, against shares of 0.5% and 1.5% of
-the 2% budget of each core rail and 1% on ``VDD_SENS``.
+The sign-off also solves the static drop of each rail. The way has a share
+of 0.5% and the top 1.5% of the 2% budget of each core rail, and
+``VDD_SENS`` is held to 1%. The drops measured on these layouts are those
+of the recorded runs.
 
 Scan
 ----
@@ -431,13 +460,20 @@ are synchronous and act only through the data inputs of the flip-flops, so
      - ``sens_clk``
      - 34
 
-The chains are stitched after placement. Their order is in the delivered
-netlists and in the chain lists of the package (``mfib_scan_chains.txt`` and
-``mfib_way_scan_chains.txt``), which the placement writes. ``make scan-sim``
-shifted 602 bits through every chain of the top's placed netlist. Paths
-between the three clock domains are not timed for hold, and a capture cycle
-must therefore pulse one clock at a time. The memories and the sensor are not
-on the chains.
+The chains are stitched after placement. The flip-flops of each clock
+domain are grouped by the clock gate behind them, or by the clock port where
+none is, and a chain runs through one group after another, so that most
+shift links stay on one branch of the clock tree. A domain's falling-edge
+flip-flops stand at the ``scan_in`` end of its chain. Chain 27 therefore
+starts with the eight ``SDFLx1`` that drive the sensor's ``en``, ``start``
+and ``trim``, followed by the rising-edge flip-flops of the sensor domain.
+The order is in the delivered netlists and in the chain lists of the package
+(``mfib_scan_chains.txt`` and ``mfib_way_scan_chains.txt``), which the
+placement writes. On the placed netlists of run all-2, ``make scan-sim``
+shifted 602 bits through all 28 chains of the top and 579 bits through the
+5 chains of the way, and every chain passed. Paths between the three clock
+domains are not timed for hold, and a capture cycle must therefore pulse one
+clock at a time. The memories and the sensor are not on the chains.
 
 Tied and open pins inside the block
 -----------------------------------
@@ -474,9 +510,11 @@ section Constraints).
 Flat timing times both levels together, with the way's netlist and SPEF in
 every way instance, in func and shift at SS, TT and FF (``make
 flat-timing``, run record *Flat timing of both levels*). Every session met
-setup and hold. The worst paths were +79 ps of setup (func, SS) and +14 ps
-of hold (FF), both inside ``u_way0``. Every partition crossing met with at
-least 80 ps, including the far way's round trip through the inner way.
+setup and hold. The worst paths were +48 ps of setup (func, SS), the slot
+compare into the result register inside ``u_way2``, and +15 ps of hold (FF),
+between the two stages of the core reset synchronizer in the spine. Every
+partition crossing met with at least 84 ps, including the far way's round
+trip through the inner way.
 
 Partition port budgets
 ----------------------
@@ -536,57 +574,57 @@ output of that target.
    * - near key
      - func
      - 450
-     - 481.4
-     - -31.4
+     - 438.6
+     - +11.4
      - 0
-     - 89.3
-     - +89.3
-     - u_way1/near_key_data[81] SS; u_way3/near_key_data[26] FF
+     - 72.9
+     - +72.9
+     - u_way2/near_key_data[171] SS; u_way1/near_key_data[142] FF
    * - far key
      - func
      - 370
-     - 642.5
-     - +272.5
+     - 609.3
+     - +239.3
      - 8
-     - -19.0
-     - +27.0
-     - u_way1/far_key_data[93] SS; u_way2/far_key_data[143] FF
+     - -46.9
+     - +54.9
+     - u_way2/far_key_data[159] SS; u_way1/far_key_data[26] FF
    * - near result
      - func
      - 370
-     - 469.5
-     - +99.5
+     - 434.5
+     - +64.5
      - 8
-     - -17.6
-     - +25.6
-     - u_way1/near_res_pass_data[8] SS; u_way0/near_res_data[19] FF
+     - -21.0
+     - +29.0
+     - u_way2/near_res_pass_err SS; u_way3/near_res_data[6] FF
    * - far result
      - func
      - 450
-     - 252.5
-     - +197.5
+     - 266.4
+     - +183.6
      - 0
-     - 56.0
-     - +56.0
-     - u_way2/far_res_err SS; u_way1/far_res_data[6] FF
+     - 45.3
+     - +45.3
+     - u_way1/far_res_data[11] SS; u_way2/far_res_data[18] FF
    * - reset in
      - func
      - 450
-     - 313.6
-     - +136.4
+     - 324.2
+     - +125.8
      - 0
-     - 88.3
-     - +88.3
-     - u_way1/near_key_rst_n SS; u_way2/near_key_rst_n FF
+     - 83.6
+     - +83.6
+     - u_way0/near_key_rst_n SS; u_way1/near_key_rst_n FF
    * - reset out
      - func
      - 370
-     - 728.3
-     - +358.3
+     - 680.6
+     - +310.6
      - 8
-     - -33.5
-     - +41.5
-     - u_way1/far_key_rst_n SS; u_way2/far_key_rst_n FF
+     - -75.1
+     - +83.1
+     - u_way1/far_key_rst_n SS; u_way1/far_key_rst_n FF
    * - scan in
      - func
      - held by case analysis
@@ -599,12 +637,12 @@ output of that target.
    * - scan out
      - func
      - 370
-     - 367.4
-     - -2.6
+     - 379.7
+     - +9.7
      - 8
-     - -98.6
-     - +106.6
-     - u_way2/scan_out[1] SS; u_way0/scan_out[4] FF
+     - -105.1
+     - +113.1
+     - u_way2/scan_out[1] SS; u_way1/scan_out[3] FF
    * - way_id
      - func
      - bounded to 1000 ps, no hold
@@ -617,84 +655,84 @@ output of that target.
    * - clock
      - func
      - 45 between neighbours
-     - 13.9
-     - +31.1
+     - 18.8
+     - +26.2
      -
      -
      -
-     - u_way0 and u_way1 SS
+     - u_way2 and u_way3 SS
    * - near key
      - shift
      - 450
-     - 481.4
-     - -31.4
+     - 438.6
+     - +11.4
      - 0
-     - 89.3
-     - +89.3
-     - u_way1/near_key_data[81] SS; u_way3/near_key_data[26] FF
+     - 72.9
+     - +72.9
+     - u_way2/near_key_data[171] SS; u_way1/near_key_data[142] FF
    * - far key
      - shift
      - 9370
-     - 9642.5
-     - +272.5
+     - 9609.3
+     - +239.3
      - 8
-     - -19.0
-     - +27.0
-     - u_way1/far_key_data[93] SS; u_way2/far_key_data[143] FF
+     - -46.9
+     - +54.9
+     - u_way2/far_key_data[159] SS; u_way1/far_key_data[26] FF
    * - near result
      - shift
      - 9370
-     - 9469.5
-     - +99.5
+     - 9434.5
+     - +64.5
      - 8
-     - -17.6
-     - +25.6
-     - u_way1/near_res_pass_data[8] SS; u_way0/near_res_data[19] FF
+     - -21.0
+     - +29.0
+     - u_way2/near_res_pass_err SS; u_way3/near_res_data[6] FF
    * - far result
      - shift
      - 450
-     - 252.5
-     - +197.5
+     - 266.4
+     - +183.6
      - 0
-     - 56.0
-     - +56.0
-     - u_way2/far_res_err SS; u_way1/far_res_data[6] FF
+     - 45.3
+     - +45.3
+     - u_way1/far_res_data[11] SS; u_way2/far_res_data[18] FF
    * - reset in
      - shift
      - 450
-     - 313.6
-     - +136.4
+     - 324.2
+     - +125.8
      - 0
-     - 88.3
-     - +88.3
-     - u_way1/near_key_rst_n SS; u_way2/near_key_rst_n FF
+     - 83.6
+     - +83.6
+     - u_way0/near_key_rst_n SS; u_way1/near_key_rst_n FF
    * - reset out
      - shift
      - 9370
-     - 9728.3
-     - +358.3
+     - 9680.6
+     - +310.6
      - 8
-     - -33.5
-     - +41.5
-     - u_way1/far_key_rst_n SS; u_way2/far_key_rst_n FF
+     - -75.1
+     - +83.1
+     - u_way1/far_key_rst_n SS; u_way1/far_key_rst_n FF
    * - scan in
      - shift
      - 4000
-     - 4547.4
-     - -547.4
+     - 4585.9
+     - -585.9
      - 0
-     - 103.7
-     - +103.7
-     - u_way3/scan_in[3] SS; u_way1/scan_in[1] FF
+     - 78.4
+     - +78.4
+     - u_way3/scan_in[3] SS; u_way1/scan_in[3] FF
    * - scan out
      - shift
      - 5970
-     - 5467.4
-     - -502.6
+     - 5479.7
+     - -490.3
      - 8
-     - -98.6
-     - +106.6
-     - u_way2/scan_out[1] SS; u_way0/scan_out[4] FF
+     - -105.1
+     - +113.1
+     - u_way2/scan_out[1] SS; u_way1/scan_out[3] FF
    * - way_id
      - shift
      - bounded to 1000 ps, no hold
@@ -707,43 +745,41 @@ output of that target.
    * - clock
      - shift
      - 45 between neighbours
-     - 13.9
-     - +31.1
+     - 18.8
+     - +26.2
      -
      -
      -
-     - u_way0 and u_way1 SS
+     - u_way2 and u_way3 SS
 
-Three budgets are exceeded while flat timing meets:
+Two budgets are exceeded, both by the scan ports in shift, while flat
+timing meets. The ways' scan ports see the top's 4 ns budgets at the die
+edge plus the top's wires and buffers to the way pins, so ``scan_in``
+arrives up to 585.9 ps after its budget and ``scan_out`` is needed up to
+490.3 ps before its budget. The budgets of the two levels cannot both hold
+at their own pins. The scan paths inside the way are short, and shift meets
+flat with at least 0.67 ns of setup slack.
 
-- The spine's key buses reach the near key pins of ``u_way1`` up to 481 ps
-  after the way's clock, 31 ps past the budget (bit 81, at SS), through five
-  repeaters from the key register at the north centre. The way's own paths
-  from those pins keep 280 ps of slack flat. A way built again against its
-  budget SDC stays safe with this top only if its near key inputs keep more
-  than 31 ps of slack.
-- In shift, the scan ports of the ways see the top's 4 ns budgets at the die
-  edge plus the top's wires and buffers to the way pins, up to 547 ps for
-  ``scan_in`` and 503 ps for ``scan_out``. The budgets of the two levels
-  cannot both hold at their own pins. The scan paths inside the way are
-  short, and shift meets flat with at least 0.64 ns of setup slack.
-- In func, ``scan_out`` of ``u_way2`` is needed 2.6 ps earlier than its
-  budget. The port is read only in shift.
-
-The clock pins of neighbouring ways arrive within 13.9 ps of each other,
-against 45 ps.
+Every other port group keeps its budget. The latest near key input arrives
+11.4 ps inside it (bit 171 of ``u_way2``, at SS), so a way built again
+against its budget SDC needs no extra slack on these inputs to work with
+this top. In func, ``scan_out`` keeps its budget by 9.7 ps. The clock pins
+of neighbouring ways arrive within 18.8 ps of each other, against 45 ps.
 
 Known limits
 ------------
 
 - The SRAMs' and the sensor's views are typical only or estimates, so every
   path through them, the static drop and the power are estimates.
-- The sign-off's DRC deck ran on 467 of the top's 2,332 windows, and its LVS
+- The sign-off's DRC deck runs on a part of the top's windows, and its LVS
   traces the ways' GDS only to their pins.
 - Neither sign-off run planted a fault.
-- The three port budgets above are exceeded in the layouts of the recorded
-  runs, while flat timing meets.
+- The scan port budgets of the way are exceeded in shift in the layouts of
+  run all-2, while flat timing meets.
 - The hand-off SDCs were checked in OpenROAD's timer alone. The top's
   abstract and timing views are not read by any run of the project.
 - The port budgets were measured at SS and FF, and the clock report covers
   SS and FF. Flat timing also ran at TT.
+- Flat timing, the port budgets, the clock report, the hand-off check and
+  the scan shift simulation ran on the layouts of run all-2. The sign-off
+  was not run for this manual.
