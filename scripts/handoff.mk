@@ -57,7 +57,7 @@ handoff-check: $(handoff_checks)
 	cat $^ > $(handoff_log)/check.txt
 	@echo "handoff-check: $(words $^) hand-off SDCs reproduce their level's slacks, in $(handoff_log)/check.txt"
 
-# The check must refuse a hand-off SDC in which one input arrives 40 ps late.
+# The check must refuse a hand-off SDC in which one input arrives late.
 test-handoff-check: $(handoff_log)/mfib_way_func_ss_project.tsv $(handoff_dir)/mfib_way/mfib_way_func_ss.sdc
 	$(call level_timing,$(level_env_mfib_way) CORNER=ss \
 	  SDC_FILES="$(handoff_dir)/mfib_way/mfib_way_func_ss.sdc tests/cases/late_key_valid.sdc" \
