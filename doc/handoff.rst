@@ -10,9 +10,10 @@ from the final databases of the layout, and lists every file with its
 SHA-256 sum in ``build/handoff/SHA256SUMS``. The outline, pins, clocks and
 power of the levels are given in *Integration notes*.
 
-Figures in this manual come from the layouts of the recorded runs signoff-1
-(the way) and signoff-2 (the top), and are renewed when the release layouts
-are built. The targets named beside each figure produce it again.
+Figures in this manual come from the layouts of run all-2 (commit 8b28065),
+from which ``make handoff`` built the package, except the sign-off's own
+figures, which are those of the recorded runs. The targets named beside each
+figure produce it again.
 
 Views
 -----
@@ -45,7 +46,7 @@ Way partition
      - final netlist with every placed instance and its supply pins
      - all
      - ``make handoff``
-     - nothing beyond its source, the database of the GDS and DEF (424,296
+     - nothing beyond its source, the database of the GDS and DEF (451,179
        instances)
    * - ``mfib_way.spef``
      - parasitics of the final layout, one file for every corner because the
@@ -54,11 +55,11 @@ Way partition
      - the final stage of the layout
      - ``make flat-timing`` and ``make handoff-check``
    * - ``mfib_way.lef``
-     - abstract, with M1 to M5 blocked over the whole way and the supply
-       straps written as landing pieces
+     - abstract of the 149.850 x 198.720 um way, with M1 to M5 blocked over
+       the whole way and the supply straps written as landing pieces
      - all
      - ``make way-views``
-     - the top's layout and sign-off in signoff-2
+     - the top's layout, and the top's sign-off in the recorded runs
    * - ``mfib_way_scan_chains.txt``
      - the five chains, each with its clock and its flip-flops in shift order
      - shift
@@ -68,7 +69,7 @@ Way partition
      - timing model of the routed way with its parasitics
      - SS, TT, FF, func
      - ``make way-views``
-     - the top's layout and sign-off in signoff-2, and ``make
+     - the top's layout, the top's sign-off in the recorded runs, and ``make
        view-crossings`` against flat timing
    * - ``mfib_way_func_ss.sdc`` and the other five of mode and corner
      - stand-alone constraints with plain numbers
@@ -109,7 +110,7 @@ Top
      - final netlist with every placed instance and its supply pins
      - all
      - ``make handoff``
-     - nothing beyond its source, the database of the GDS and DEF (302,365
+     - nothing beyond its source, the database of the GDS and DEF (290,421
        instances)
    * - ``mfib.spef``
      - parasitics of the top's own wires, which end at the pins of the ways
@@ -157,7 +158,8 @@ Sensor
      - all
      - committed in ``views/``, from the figures of the requirements
        (*Sensor views*)
-     - the top's layout, sign-off in signoff-2, and ``make check-sensor``
+     - the top's layout, the top's sign-off in the recorded runs, and ``make
+       check-sensor``
    * - ``tvsense_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views, 2.0 ns from clock to output, 1.5 ns setup and 0.5 ns
        hold
@@ -187,9 +189,9 @@ characterization:
   figures of the requirements. No layout or characterization stands behind
   them.
 - The ``area`` of each Liberty view is the timing model's sum of cell areas,
-  15,622.3 um2 for the way and 70,621.7 um2 for the top, and not the
-  outline. The outlines are in the abstracts (28,994.8 um2 for the way and
-  224,042 um2 for the top).
+  15,607.9 um2 for the way and 70,387.5 um2 for the top, and not the
+  outline. The outlines are in the abstracts (29,778.2 um2 for the way and
+  224,042.1 um2 for the top).
 - The timing views leave out exceptions given with ``-through`` or ``-to``,
   as the router warns, so they are tighter than the layout on the paths of
   those exceptions.
@@ -224,33 +226,33 @@ register and the two arrivals in a comment.
    * - ``mfib_way``
      - ``clk``
      - func
-     - 174.2, 207.3
-     - 126.5, 147.1
-     - 97.7, 115.6
+     - 193.5, 230.3
+     - 141.3, 166.1
+     - 112.3, 131.1
    * - ``mfib_way``
      - ``clk``
      - shift
-     - 179.6, 211.8
-     - 130.0, 152.4
-     - 102.0, 119.1
+     - 201.5, 235.8
+     - 148.5, 172.6
+     - 119.1, 137.5
    * - ``mfib``
      - ``clk``
      - func
-     - 369.5, 432.5
-     - 271.0, 315.8
-     - 216.7, 250.4
+     - 397.0, 464.1
+     - 296.3, 345.3
+     - 239.6, 277.2
    * - ``mfib``
      - ``pclk``
      - func
-     - 301.4, 350.8
-     - 229.4, 265.9
-     - 189.6, 217.8
+     - 283.7, 331.9
+     - 215.1, 250.1
+     - 176.5, 204.0
    * - ``mfib``
      - ``sens_clk``
      - func
-     - 106.8, 123.6
-     - 74.9, 88.5
-     - 58.9, 69.0
+     - 106.3, 126.5
+     - 75.9, 89.4
+     - 59.5, 69.5
 
 The other commands of the project's constraints (clocks, uncertainty, case
 analysis, derates, exceptions, driving cells and loads) are written as the
@@ -273,7 +275,8 @@ under the hand-off SDC, in sessions of OpenROAD's timer, which reads
 reference pins as the sign-off does. It fails where the worst setup or hold
 slack, or the setup or hold slack of any port, differs by more than 3 ps.
 ``make test-handoff-check`` adds one line that makes ``near_key_valid``
-arrive late and sees the check fail on that port by 42.7 ps.
+arrive at 700 ps, 19.7 ps after its budget at SS, and sees the check fail on
+that port by that amount.
 
 .. list-table::
    :header-rows: 1
@@ -284,112 +287,100 @@ arrive late and sees the check fail on that port by 42.7 ps.
      - Worst setup (ps)
      - Worst hold (ps)
      - Largest port gap (ps)
-     - Sign-off setup, hold (ps)
    * - ``mfib_way``
      - func
      - SS
-     - +78.7
-     - +40.3
+     - +47.9
+     - +36.7
      - 0.000
-     - +87.9, +34.2
    * - ``mfib_way``
      - func
      - TT
-     - +170.5
-     - +25.4
+     - +172.4
+     - +25.6
      - 0.000
-     - +172.3, +23.4
    * - ``mfib_way``
      - func
      - FF
-     - +221.4
-     - +14.4
+     - +217.6
+     - +15.7
      - 0.000
-     - +222.7, +12.9
    * - ``mfib_way``
      - shift
      - SS
-     - +333.7
-     - +44.6
+     - +335.2
+     - +36.7
      - 0.000
-     - +350.3, +27.5
    * - ``mfib_way``
      - shift
      - TT
-     - +517.5
-     - +27.3
+     - +519.4
+     - +25.6
      - 0.001
-     - +527.6, +23.4
    * - ``mfib_way``
      - shift
      - FF
-     - +626.1
-     - +17.8
-     - 0.000
-     - +631.1, +12.9
+     - +627.3
+     - +16.8
+     - 0.001
    * - ``mfib``
      - func
      - SS
-     - +89.4
-     - +41.7
+     - +112.6
+     - +42.0
      - 0.001
-     - +88.6, +41.1
    * - ``mfib``
      - func
      - TT
-     - +229.9
-     - +23.4
-     - 0.000
-     - +236.4, +23.1
+     - +214.7
+     - +27.1
+     - 0.001
    * - ``mfib``
      - func
      - FF
-     - +284.7
+     - +269.7
      - +14.8
-     - 0.002
-     - +291.7, +15.1
+     - 0.001
    * - ``mfib``
      - shift
      - SS
-     - +741.4
-     - +54.4
-     - 0.002
-     - +650.6, +41.1
+     - +793.1
+     - +42.0
+     - 0.001
    * - ``mfib``
      - shift
      - TT
-     - +883.3
-     - +35.1
+     - +886.4
+     - +27.1
      - 0.001
-     - +770.9, +23.1
    * - ``mfib``
      - shift
      - FF
-     - +916.3
-     - +20.4
-     - 0.001
-     - +836.4, +15.1
+     - +908.1
+     - +14.8
+     - 0.000
 
-The worst setup and hold slacks are the same under both constraints to the
-last digit at every level, mode and corner, and no port differs by more than
-0.002 ps. The last column gives the sign-off's own figures of signoff-1 and
-signoff-2 for comparison. They differ from the check's for two reasons. The
-sign-off extracts its own parasitics from the final DEF, which puts the way's
-slot compare path (``bucket[11]`` to ``near_res_data[16]``) at +89.1 ps where
-the flow's SPEF gives +78.7 ps. In shift, OpenROAD's timer drops the setup and
-hold checks on the ``D`` pin of a scan flip-flop, which the kit conditions on
-``SE`` low, while the sign-off keeps them. The top's worst shift path in the
-sign-off (``pclk`` to ``clk`` into such a pin, +650.6 ps at SS) is therefore
-not timed in the check, whose worst shift path at the top is ``apb_paddr[10]``
-to ``apb_prdata[9]`` at +741.4 ps (the sign-off gives its worst path of that
-kind +742.7 ps). The hand-off SDCs leave those internal paths as they were, so
-neither reason affects the comparison of the two constraints.
+The worst setup and hold slacks under the two constraints agree within
+0.001 ps at every level, mode and corner, and no port differs by more than
+0.001 ps. The worst setup path of the way in func at SS is the slot compare
+of a bucket register into ``near_res_data[24]``. At the top the worst
+functional setup path at SS runs from ``req_rpf_iif[5]`` into its capture
+register, and the worst hold path at every corner is the second stage of
+the core reset synchronizer.
+
+These are the flow's timing on its own SPEF, and not the sign-off's, whose
+figures for these layouts are those of the recorded runs. The two differ for
+two reasons. The sign-off extracts its own parasitics from the final DEF.
+In shift, OpenROAD's timer drops the setup and hold checks on the ``D`` pin
+of a scan flip-flop where the kit conditions them on ``SE`` low, while the
+sign-off keeps them. The hand-off SDCs leave those internal paths as they
+were, so neither reason affects the comparison of the two constraints.
 
 What the views showed
 ---------------------
 
 The top's layout and its sign-off read the way only through its abstract and
-its timing views, and signoff-2 passed on them. Flat timing (run record *Flat
+its timing views. Flat timing (run record *Flat
 timing of both levels*) reads the way's netlist and SPEF into every way
 instead. Two comparisons show how closely the way's timing views stand for
 its netlist.
@@ -408,43 +399,43 @@ within 6 ps of flat timing, some above it and some below.
      - Views at FF (ps)
      - Flat at FF (ps)
    * - key out, setup
-     - +267
-     - +265
-     - +635
-     - +633
+     - +259
+     - +256
+     - +640
+     - +638
    * - key out, hold
-     - +235
-     - +238
-     - +118
-     - +121
+     - +250
+     - +254
+     - +109
+     - +112
    * - result back, setup
-     - +356
-     - +359
-     - +675
-     - +678
-   * - result back, hold
-     - +227
-     - +224
-     - +116
-     - +114
-   * - far key forward, setup
-     - +424
-     - +426
-     - +676
-     - +680
-   * - far result back, setup
-     - +279
-     - +283
-     - +631
+     - +292
+     - +297
      - +635
+     - +638
+   * - result back, hold
+     - +200
+     - +197
+     - +108
+     - +106
+   * - far key forward, setup
+     - +382
+     - +385
+     - +636
+     - +641
+   * - far result back, setup
+     - +243
+     - +248
+     - +610
+     - +613
 
-The top's sign-off gave +88.6 ps of setup slack (func, SS, a trie memory
-path in the spine) and +15.1 ps of hold slack (FF). Flat timing gave +79 ps
-and +14 ps. Both of flat timing's worst paths lie inside ``u_way0``, where the
-top's sign-off sees only the way's view: the slot compare path named above,
-and a key copy in a channel at FF. The way's own timing on the same SPEF
-gives them +78.7 ps and +14.4 ps, so flat timing finds nothing that the way's
-own timing and its views did not show.
+Flat timing gave +48 ps of setup slack (func, SS) and +15 ps of hold slack
+(FF). The setup path is the slot compare named above, inside ``u_way2``,
+where the top's own timing sees only the way's view, and the way's own
+timing on the same SPEF gives it +47.9 ps. The hold path is the core reset
+synchronizer in the spine, which has +14.8 ps in the top's own timing. Flat
+timing therefore finds nothing that the way's own timing and its views did
+not show.
 
 Not checked
 -----------
@@ -452,5 +443,6 @@ Not checked
 The hand-off SDCs were not read by any timer other than OpenROAD's. The top's
 abstract and timing views were written and summarized, but no run reads
 them. The physical netlists were neither simulated nor compared with the GDS
-by LVS. The sensor's views stand for no real block. No run has yet built the
-package from the release layouts.
+by LVS. The sensor's views stand for no real block. The package was built
+from the layouts of run all-2, and the sign-off was not run on them for this
+manual.
