@@ -5,9 +5,11 @@ Hold repair runs twice in the flow of each level, once on the built tree
 (margin 20 ps at the top and 15 ps in the way) and once on global routes
 (15 ps at both levels), each time at SS and FF. Every cell that it adds is
 named ``hold<N>`` and is one of the kit's delay cells HB1xp67 to HB4xp67 or
-a BUFx2. This record counts these cells in the layouts of the recorded runs
+a BUFx2. This record counts these cells in the layouts of the sign-off runs
 signoff-1 (way) and signoff-2 (top), gives the cause of each group, and
-describes the change of scan stitching that removes most of them.
+describes the change of scan stitching that removes most of them. The After
+columns count the layouts of run all-2 (commit 8b28065), which have the new
+chains and the sensor's falling-edge launch.
 
 Counting
 --------
@@ -31,7 +33,7 @@ as added on global routes. At the top, 225 cells feed paths of two groups:
 189 shift-link cells whose net also feeds functional logic, 32 sensor cells
 and 4 request cells. In the way no cell does.
 
-.. list-table:: Hold cells of the layouts of signoff-1 and signoff-2
+.. list-table:: Hold cells of signoff-1 and signoff-2, and of run all-2 (After)
    :header-rows: 1
 
    * - Level
@@ -47,105 +49,105 @@ and 4 request cells. In the way no cell does.
      - 496
      - 8
      - 504
-     -
+     - 580
    * - top
      - request inputs
      - ``apb_*``, ``presetn``
      - 0
      - 0
      - 0
-     -
+     - 0
    * - top
      - scan inputs
      - ``scan_in`` ports
      - 0
      - 9
      - 9
-     -
+     - 11
    * - top
      - scan inputs
      - shift links
      - 796
      - 269
      - 1,065
-     -
+     - 224
    * - top
      - sensor
      - ``en``, ``start``, ``trim``
      - 99
      - 29
      - 128
-     -
+     - 0
    * - top
      - internal
      - way pins
      - 0
      - 0
      - 0
-     -
+     - 0
    * - top
      - internal
      - SRAM pins
      - 93
      - 118
      - 211
-     -
+     - 170
    * - top
      - internal
      - flip-flops
      - 171
      - 938
      - 1,109
-     -
+     - 44
    * - top
      - all
      -
      - 1,655
      - 1,371
      - 3,026
-     -
+     - 1,029
    * - way
      - request inputs
      - ``near_key_*``
      - 270
      - 0
      - 270
-     -
+     - 444
    * - way
      - request inputs
      - ``far_res_*``
      - 34
      - 0
      - 34
-     -
+     - 72
    * - way
      - scan inputs
      - ``scan_in`` ports
      - 1
      - 0
      - 1
-     -
+     - 2
    * - way
      - scan inputs
      - shift links
      - 161
      - 41
      - 202
-     -
+     - 12
    * - way
      - internal
      - flip-flops
      - 0
      - 3
      - 3
-     -
+     - 47
    * - way
      - all
      -
      - 466
      - 44
      - 510
-     -
+     - 577
 
 The top's cells are 1,882 HB1xp67, 439 HB2xp67, 398 HB3xp67, 251 HB4xp67
 and 56 BUFx2, the way's 308 HB1xp67, 185 HB2xp67 and 17 HB3xp67. Each
@@ -420,67 +422,67 @@ flow as it was, both levels gave exactly the counts of the layouts.
      - ``req_*``
      - 504
      - 529
-     -
+     - 580
    * - top
      - ``scan_in`` ports
      - 9
      - 4
-     -
+     - 11
    * - top
      - shift links
      - 1,065
      - 228
-     -
+     - 224
    * - top
      - sensor
      - 128
      - 122
-     -
+     - 0
    * - top
      - SRAM pins
      - 211
      - 233
-     -
+     - 170
    * - top
      - flip-flops
      - 1,109
      - 176
-     -
+     - 44
    * - top
      - all
      - 3,026
      - 1,292
-     -
+     - 1,029
    * - way
      - ``near_key_*``
      - 270
      - 421
-     -
+     - 444
    * - way
      - ``far_res_*``
      - 34
      - 73
-     -
+     - 72
    * - way
      - ``scan_in`` ports
      - 1
      - 5
-     -
+     - 2
    * - way
      - shift links
      - 202
      - 17
-     -
+     - 12
    * - way
      - flip-flops
      - 3
      - 53
-     -
+     - 47
    * - way
      - all
      - 510
      - 569
-     -
+     - 577
 
 The change touches only the scan nets and the link buffers, but legalizing
 the buffers moves flip-flops, so the tree is built anew and drifts in
@@ -588,12 +590,166 @@ copies and the tag pipeline, whose hold paths would lose as much, and the
 sign-off allows port registers 30 ps from the mean. It was not tried.
 
 Launching the sensor's inputs on the falling edge of ``sens_clk``, as the
-top clock tree record notes, would remove its 128 cells. It needs an RTL
-change.
+top clock tree record notes, would remove its 128 cells. It needed an RTL
+change, which was made later (run record *Sensor inputs on the falling
+edge*).
+
+After
+-----
+
+The layouts of run all-2 were built with the chains stitched clock gate by
+clock gate and the sensor's inputs launched on the falling edge of
+``sens_clk``. ``make hold-groups`` counts 1,029 hold cells at the top and
+577 in the way. The top's cells are 441 HB1xp67, 192 HB2xp67, 214 HB3xp67,
+157 HB4xp67 and 25 BUFx2, the way's 320 HB1xp67, 252 HB2xp67 and 5 HB3xp67.
+The groups that hold cells:
+
+.. code-block:: text
+
+   Hold cells of mfib in build/mfib/6_final.odb, 1029 in all
+   group            subgroup                 cells    tree   later endpoints
+   request inputs   req_*                      580     462     118       299
+   scan inputs      from scan_in ports          11       3       8         6
+   scan inputs      shift links                224     219       5       224
+   internal         SRAM pins                  170     112      58       129
+   internal         flip-flops                  44      40       4        44
+   total                                      1029     836     193
+
+   Hold cells of mfib_way in build/mfib_way/6_final.odb, 577 in all
+   group            subgroup                 cells    tree   later endpoints
+   request inputs   near_key_*                 444     277     167       268
+   request inputs   far_res_*                   72      45      27        34
+   scan inputs      from scan_in ports           2       1       1         2
+   scan inputs      shift links                 12       7       5        12
+   internal         flip-flops                  47       0      47        47
+   total                                       577     330     247
+
+The shift links fell from 1,065 to 224 cells at the top and from 202 to 12
+in the way, close to the trial build. A chain now crosses from one clock
+gate to the next once per group, and the links inside a group share their
+branch of the tree. Of the top's 224, 117 sit on nets that also feed
+functional endpoints (86 of them SRAM pins, all on the held rows of
+``u_update.u_core``), so between 107 and 224 of these cells are owed to the
+chains.
+
+The sensor's inputs carry no hold cell. In the final netlist each of the
+eight nets into ``u_sensor`` (``en``, ``start``, ``trim[0]`` to ``[5]``)
+holds only the ``INVx1`` after its ``SDFLx1``, because a falling-edge launch
+leaves half a period of ``sens_clk`` for the sensor's 0.5 ns hold (run
+record *Sensor inputs on the falling edge*).
+
+The flip-flop group at the top fell from 1,109 to 44, further than in the
+trial (176). As in the trial, this is not claimed for either change.
+
+Request inputs
+~~~~~~~~~~~~~~
+
+The request inputs hold 580 cells at the top over 299 endpoints and 516 in
+the way over 302, more than before. They follow from the port budgets, not
+from the tree or the placement. An input's hold budget counts from the early
+arrival of the reference register, the one nearest the mean, and its
+capture register is timed late, with the 5% derates on both clock paths of
+a long tree and no credit for the part they share, because the path is
+launched at a port. Each final database was timed in a session of the
+router's timer at SS, with its extracted SPEF and the constraints read after
+it:
+
+.. code-block:: text
+
+   top  reference u_way_merge.way0_data[23]      early 396.9  late 464.2  mid 430.6
+        298 req_ capture registers               early 390.9 to 394.8, late 456.0 to 461.5
+   way  reference ...g_group[1].g_used.bucket[24] early 193.7  late 229.9  mid 211.8
+        268 near_key_ capture registers          early 200.3 to 204.6, late 234.1 to 237.2
+
+At the top the request registers now arrive 2.5 to 7.1 ps before the
+reference on the mean of early and late (``make clock-report`` puts them 4.7
+to 9.4 ps after the mean of all 12,878 registers, the ways' earlier ones
+included), so the 59 to 65 ps between the reference's early arrival and a
+capture register's late one is the derate alone. For ``req_src[115]`` the
+two clock paths share the tree down to ``clkbuf_5_0__f_clk``, 245 ps early
+and 282 ps late at SS, and none of it is credited. Its port buffer brings
+the data 40.6 ps before it is needed, and one HB4xp67 (107.5 ps) makes that
+up. In the way the key registers arrive 5.5 to 9.1 ps after the reference,
+and the gap is 40 to 44 ps. On ``key_data[203]`` the port buffer leaves
+17.7 ps to make up, and one HB2xp67 (74.0 ps) does.
+
+A tree fix would have to pull the capture registers forward by about these
+amounts. At the top that is more than the 30 ps from the mean that the
+sign-off allows port registers. In the way it would fit, but the same
+registers launch the key copies of the channels and the scan links between
+key registers, whose hold paths would lose as much. The group therefore
+stands with the budgets and the derates, and no tree fix was tried.
+
+SRAM pins
+~~~~~~~~~
+
+The SRAM pins at the top hold 170 cells over 129 endpoints, and the way's
+SRAM pins none. The memories' typical view asks 50 ps of hold at every pin
+and corner, and a write-data path of a register and one gate is shorter.
+Clocking the SRAM branches about 15 ps before the register mean would save
+about half the group (section Not tried). The final stage puts the SRAM
+clock pins 6.4 to 14.2 ps before the mean of the top's registers at SS and
+3.4 ps before to 1.9 ps after it at FF. 15 ps more would put the bitmap
+memory 29.2 ps and trie level 2 26.4 ps before the mean at SS, outside the
+25 ps window that the tree stage checks, so this was not taken.
+
+Cells added on global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+193 cells at the top and 247 in the way came on global routes, where hold
+is repaired to 15 ps, the margin that extraction takes. Before that repair
+the top missed hold by 2 ps at FF and the way met it by 9 ps, from the
+route stage's summaries:
+
+.. code-block:: text
+
+   top  summary: 5_1_grt_before_repair   hold_wns_SS 0.015   hold_wns_FF -0.002
+        summary: 5_1_grt                 hold_wns_SS 0.046   hold_wns_FF 0.018
+   way  summary: 5_1_grt_before_repair   hold_wns_SS 0.028   hold_wns_FF 0.009
+        summary: 5_1_grt                 hold_wns_SS 0.038   hold_wns_FF 0.016
+
+The top's repair added 40, 1 and 152 cells in three passes, the way's 11 and
+236 in two, and no cell of this stage came on a missed path in the way.
+
+On the extracted layouts the worst hold at FF is +14.8 ps at the top and
++15.7 ps in the way (*Hand-off package*, section Check of the constraints).
+All 47 flip-flop cells of the way came at this stage. One of them,
+``hold5142`` (HB1xp67, 35.0 ps at SS), is the last cell of the engine's
+worst setup path, the slot compare into ``near_res_data[24]``, which keeps
++47.6 ps of setup flat at SS in ``u_way2`` (run record *Flat timing of both
+levels*).
+
+.. list-table:: Hold cells before and after
+   :header-rows: 1
+
+   * - Level
+     - signoff-1 and signoff-2
+     - all-2
+   * - top, at the tree
+     - 1,655
+     - 836
+   * - top, on global routes
+     - 1,371
+     - 193
+   * - top, all
+     - 3,026
+     - 1,029
+   * - way, at the tree
+     - 466
+     - 330
+   * - way, on global routes
+     - 44
+     - 247
+   * - way, all
+     - 510
+     - 577
 
 Not checked
 -----------
 
 The sign-off was not run on any trial build. The top's trials read the way
-views of signoff-1, not those of the trial way. The After columns are to be
-filled from the layouts that the next full build makes with the new chains.
+views of signoff-1, not those of the trial way. The sign-off's own hold
+figures for the layouts of run all-2 are those of the recorded runs, and
+this record did not run it. Which shift links cross clock gates was not
+counted on these layouts, and the causes at the tree were not timed again
+with the hold cells removed.
