@@ -132,13 +132,15 @@ The placed top meets it by 873 ps at SS.
      - 0
    * - delay cells on each sensor input, routed
      - 15 to 17
-     - not routed
+     - 0 (run all-2)
    * - worst sensor input hold, SS and FF
      - +79 ps (``trim[3]``), routed and extracted
-     - +9,532 ps (``en``), tree stage
+     - +9,532 ps (``en``), tree stage, and +9,534.0 ps (``trim[2]``, FF),
+       routed and extracted in run all-2
    * - worst sensor input setup, SS and FF
      - +16,850 ps (``trim[4]``), routed and extracted
-     - +8,282 ps (``trim[1]``), tree stage
+     - +8,282 ps (``trim[1]``), tree stage, and +8,300.9 ps (``trim[1]``,
+       SS), routed and extracted in run all-2
    * - hold buffers inserted, tree stage
      - 1,683
      - 1,357
@@ -160,17 +162,91 @@ propagated clocks and the stage's parasitics (the routed top's SPEF before,
 placement estimates after). Setup loses half a period to the new launch
 edge and keeps more than 8 ns.
 
+Routed top
+----------
+
+The layouts of run all-2 (commit 8b28065) route and extract the top with
+this change. In its final netlist each of the eight nets into ``u_sensor``
+runs from the ``QN`` of its ``SDFLx1`` through one ``INVx1`` to the sensor
+pin, with no delay cell or buffer, where the routed top before the change
+had 15 to 17. Neither hold repair, at the tree or on global routes, added a
+cell to them.
+
+The sensor input slacks below come from a session of the router's timer on
+the final database with its extracted SPEF, the kit's libraries at SS and
+FF and the functional constraints, which is the timing that ``make
+check-sensor`` applies. Every input has the view's 1.5 ns setup and 0.5 ns
+hold.
+
+.. list-table:: Sensor inputs of the routed top, run all-2
+   :header-rows: 1
+
+   * - Pin
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``en``
+     - +8,311.9
+     - +9,599.0
+     - +8,397.2
+     - +9,544.7
+   * - ``start``
+     - +8,353.6
+     - +9,572.7
+     - +8,411.8
+     - +9,534.4
+   * - ``trim[0]``
+     - +8,324.8
+     - +9,588.5
+     - +8,403.1
+     - +9,539.7
+   * - ``trim[1]``
+     - +8,300.9
+     - +9,610.3
+     - +8,392.5
+     - +9,549.0
+   * - ``trim[2]``
+     - +8,353.3
+     - +9,569.4
+     - +8,411.5
+     - +9,534.0
+   * - ``trim[3]``
+     - +8,315.4
+     - +9,595.7
+     - +8,398.8
+     - +9,543.3
+   * - ``trim[4]``
+     - +8,314.4
+     - +9,598.1
+     - +8,398.1
+     - +9,544.0
+   * - ``trim[5]``
+     - +8,301.8
+     - +9,606.8
+     - +8,392.6
+     - +9,548.5
+
+The worst routed figures lie within 19 ps of the tree stage's, against
+margins of more than 8 ns. ``make check-sensor`` itself was not run on these
+layouts, because its drop check reads the top's sign-off report, which
+belongs to the recorded runs.
+
 Not run
 -------
 
-The top was not routed, extracted or signed off again on the changed RTL,
-so its flat timing, sign-off slack, crossings and gate-level runs are from
-before the change, and the routed count of delay cells has no after figure.
+When this record was first written the top had not been routed, extracted
+or signed off again on the changed RTL, and the routed count of delay cells
+had no after figure. The layouts of run all-2 have since routed and
+extracted it (section Routed top), and flat timing and the crossings were
+timed on them (run record *Flat timing of both levels*). The sign-off and
+the gate-level runs of the changed top are those of the recorded runs and
+were not run for this record.
 The reason of the crossing entry for the sensor's held control now names
 the falling edge, and the entry has not been checked on a netlist with it.
 The way's mutant draws were not run again with the new bench part.
 ``make test-scan-edge-sim`` needs the placed top, which CI does not build.
 The way's stage sums now differ from its build (``NUM_CORES`` and the
 stitch script), so the next build without ``-o`` places and routes the way
-again. It has no falling-edge flip-flop, and its chains are ordered as
-before.
+again. It has no falling-edge flip-flop. The way of run all-2 was placed
+and routed again, with its chains stitched clock gate by clock gate.
