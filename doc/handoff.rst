@@ -11,8 +11,10 @@ SHA-256 sum in ``build/handoff/SHA256SUMS``. The outline, pins, clocks and
 power of the levels are given in *Integration notes*.
 
 Figures in this manual come from the layouts of run all-2 (commit 8b28065),
-from which ``make handoff`` built the package, except the sign-off's own
-figures, which are those of the recorded runs. The targets named beside each
+from which ``make handoff`` built the package. A clean build at that commit
+gave the same DEF and GDS at both levels, and its whole sign-off runs,
+signoff-3 (way) and signoff-4 (top), are the recorded runs that give the
+sign-off's own figures. The targets named beside each
 figure produce it again.
 
 Views
@@ -368,9 +370,10 @@ functional setup path at SS runs from ``req_rpf_iif[5]`` into its capture
 register, and the worst hold path at every corner is the second stage of
 the core reset synchronizer.
 
-These are the flow's timing on its own SPEF, and not the sign-off's, whose
-figures for these layouts are those of the recorded runs. The two differ for
-two reasons. The sign-off extracts its own parasitics from the final DEF.
+These are the flow's timing on its own SPEF, and not the sign-off's. The
+recorded runs give +54.5 ps of setup (SS) and +15.8 ps of hold (FF) in the
+way, and +112.8 ps and +13.9 ps at the top. The two differ for two
+reasons. The sign-off extracts its own parasitics from the final DEF.
 In shift, OpenROAD's timer drops the setup and hold checks on the ``D`` pin
 of a scan flip-flop where the kit conditions them on ``SE`` low, while the
 sign-off keeps them. The hand-off SDCs leave those internal paths as they
@@ -435,7 +438,8 @@ where the top's own timing sees only the way's view, and the way's own
 timing on the same SPEF gives it +47.9 ps. The hold path is the core reset
 synchronizer in the spine, which has +14.8 ps in the top's own timing. Flat
 timing therefore finds nothing that the way's own timing and its views did
-not show.
+not show. The top's sign-off, which reads the way's views, gave +112.8 ps of
+setup and +13.9 ps of hold (signoff-4).
 
 Not checked
 -----------

@@ -8,10 +8,11 @@ takes the results. It is delivered as a hardened block that contains the four
 way partitions (``mfib_way``) and the sensor, with the views listed in
 *Hand-off package*. What each port does is given in *Interface*.
 
-Figures in this manual come from the layouts of run all-2 (commit 8b28065),
-except power, static drop and the sign-off's own slack and skew, which are
-those of the recorded runs. The target named beside each figure produces it
-again.
+Figures in this manual come from the layouts of run all-2 (commit 8b28065).
+A clean build at that commit gave the same DEF and GDS at both levels, and its
+whole sign-off runs, signoff-3 (way) and signoff-4 (top), are the recorded
+runs that give power, static drop and the sign-off's own slack and skew. The
+target named beside each figure produces it again.
 
 .. image:: images/mfib_layout.png
    :alt: routed top level, ways west to east with the spine in the middle
@@ -229,8 +230,10 @@ about 17 ps later than the outer ones.
 The registers on the two sides of each partition boundary are at most
 21.1 ps apart at SS (``u_way3`` to ``u_way2``, result) and 21.8 ps at FF
 (spine to ``u_way2``, key), against a bound of 45 ps. The sign-off bounds
-the skew at each level's port registers, and its figures are those of the
-recorded runs. A chip-level timer that reads the top's timing views gets
+the skew at each level's port registers: in the recorded runs at most
+9.2 ps in the way and 12.8 ps at the top from the mean (SS), against 50 ps.
+The way's registers spread over 15.9 ps and the top's own over 43.3 ps. A
+chip-level timer that reads the top's timing views gets
 these insertions from the views. One that times the netlist with its SPEF
 uses the hand-off SDCs, whose numbers hold the arrival of the reference
 register (*Hand-off package*, section Constraints).
@@ -416,15 +419,49 @@ Power on the workload
 
 The sign-off measures the power of each level on the activity of the
 sustained workload run (``+test=workload``) at TT. The SRAM and sensor loads
-in these figures are the estimates of *Specification*, section Power. The
-figures of the way and of the top, the four ways included, are those of the
-recorded runs. The sensor alone draws 0.5 mW on ``VDD_SENS``, the estimate of
+in these figures are the estimates of *Specification*, section Power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at TT
+     - Of which memories
+     - Run
+   * - ``mfib_way``
+     - 63.43 mW
+     - 58.21 mW
+     - signoff-3
+   * - ``mfib``, four ways and the sensor included
+     - 288.34 mW
+     - 284.42 mW (ways, memories and sensor)
+     - signoff-4
+
+The sensor alone draws 0.5 mW on ``VDD_SENS``, the estimate of
 the requirements.
 
 The sign-off also solves the static drop of each rail. The way has a share
 of 0.5% and the top 1.5% of the 2% budget of each core rail, and
-``VDD_SENS`` is held to 1%. The drops measured on these layouts are those
-of the recorded runs.
+``VDD_SENS`` is held to 1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - ``VDD_SENS``
+     - Run
+   * - ``mfib_way``, limit 0.5%
+     - 0.40% (2.83 mV)
+     - 0.25% (1.75 mV)
+     -
+     - signoff-3
+   * - ``mfib``, limit 1.5% (``VDD_SENS`` 1%)
+     - 0.70% (4.90 mV)
+     - 0.48% (3.33 mV)
+     - 0.24% (1.71 mV)
+     - signoff-4
 
 Scan
 ----
@@ -771,9 +808,11 @@ Known limits
 
 - The SRAMs' and the sensor's views are typical only or estimates, so every
   path through them, the static drop and the power are estimates.
-- The sign-off's DRC deck runs on a part of the top's windows, and its LVS
-  traces the ways' GDS only to their pins.
-- Neither sign-off run planted a fault.
+- The sign-off's DRC deck runs on a part of the windows (467 of 2,332 at the
+  top, 60 of 300 in the way), and its LVS traces the ways' GDS only to their
+  pins, since the kit has no LVS deck.
+- The configurations plant no fault of their own (no ``[[fault]]``), so the
+  faults check of the sign-off has nothing to judge.
 - The scan port budgets of the way are exceeded in shift in the layouts of
   run all-2, while flat timing meets.
 - The hand-off SDCs were checked in OpenROAD's timer alone. The top's
@@ -781,5 +820,5 @@ Known limits
 - The port budgets were measured at SS and FF, and the clock report covers
   SS and FF. Flat timing also ran at TT.
 - Flat timing, the port budgets, the clock report, the hand-off check and
-  the scan shift simulation ran on the layouts of run all-2. The sign-off
-  was not run for this manual.
+  the scan shift simulation ran on the layouts of run all-2, which the
+  recorded runs signoff-3 and signoff-4 share.

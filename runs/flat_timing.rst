@@ -250,5 +250,7 @@ sensor are read through their typical or estimated views at every corner, so
 paths through them are estimates. The sessions read the top's constraints in
 the router's timer, which times the top's referenced output delays against
 the early clock arrival, more tightly than the sign-off (*Tools*, section
-Notes). The sign-off's own timing of the layouts of run all-2 comes from the
-recorded runs and is not repeated here.
+Notes). The sign-off's own timing of these layouts comes from the recorded
+runs signoff-3 and signoff-4, a clean build at commit 8b28065 with the same
+DEF and GDS: +54.5 ps of setup (SS) and +15.8 ps of hold (FF) in the way,
+and +112.8 ps and +13.9 ps at the top.

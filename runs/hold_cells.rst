@@ -748,8 +748,8 @@ Not checked
 -----------
 
 The sign-off was not run on any trial build. The top's trials read the way
-views of signoff-1, not those of the trial way. The sign-off's own hold
-figures for the layouts of run all-2 are those of the recorded runs, and
-this record did not run it. Which shift links cross clock gates was not
+views of signoff-1, not those of the trial way. On the layouts of run all-2
+the sign-off's own hold figures are +15.8 ps in the way and +13.9 ps at the
+top, both at FF (recorded runs signoff-3 and signoff-4). Which shift links cross clock gates was not
 counted on these layouts, and the causes at the tree were not timed again
 with the hold cells removed.

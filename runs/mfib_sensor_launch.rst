@@ -228,9 +228,14 @@ hold.
      - +9,548.5
 
 The worst routed figures lie within 19 ps of the tree stage's, against
-margins of more than 8 ns. ``make check-sensor`` itself was not run on these
-layouts, because its drop check reads the top's sign-off report, which
-belongs to the recorded runs.
+margins of more than 8 ns. ``make check-sensor`` on the same layouts, with
+the drop of the recorded run signoff-4, passed every item:
+
+.. code-block:: text
+
+   check_sensor: pass VDD_SENS static drop (0.244%, at most 1.0%, ...)
+   check_sensor: pass sensor input setup at SS (8 of 8 inputs timed, worst slack +8.301 ns, 0 with a setup under 1.5 ns)
+   check_sensor: pass sensor input hold at FF (8 of 8 inputs timed, worst slack +9.534 ns, 0 with a hold under 0.5 ns)
 
 Not run
 -------
@@ -239,11 +244,10 @@ When this record was first written the top had not been routed, extracted
 or signed off again on the changed RTL, and the routed count of delay cells
 had no after figure. The layouts of run all-2 have since routed and
 extracted it (section Routed top), and flat timing and the crossings were
-timed on them (run record *Flat timing of both levels*). The sign-off and
-the gate-level runs of the changed top are those of the recorded runs and
-were not run for this record.
-The reason of the crossing entry for the sensor's held control now names
-the falling edge, and the entry has not been checked on a netlist with it.
+timed on them (run record *Flat timing of both levels*). The whole sign-off
+run of the top on the same layouts (signoff-4) passed, its crossings check
+among them with the entry for the sensor's held control (9 crossings), and
+its gate-level runs of all twelve bench tests, ``+test=sensor`` included.
 The way's mutant draws were not run again with the new bench part.
 ``make test-scan-edge-sim`` needs the placed top, which CI does not build.
 The way's stage sums now differ from its build (``NUM_CORES`` and the

@@ -51,3 +51,7 @@ x3,mfib_way,5_eco,,,,0,,29776,as w2 with the regular straps 0.144 um further wes
 x5,mfib_way,5_eco,0.027,0.000,0.013,0,0,29776,as w2 with no strap stacks within 0.5 um of a pin edge for 8 um into the band; one net detoured at the same corner; the ECO ended clean
 x6,mfib_way,5_1_grt,,,,2825,,29776,as w2 with each channel's key copy registers moved onto their loads; global route left 2825 edges short of tracks; not taken
 w3,mfib_way,6_final,0.043,0.000,0.015,0,0,29776,w2 with the ECO stage's room for a resized cell and second route: one flip-flop sized SDFHx1 to SDFHx4 and clean; utilization 53.95%
+all-2,mfib_way,6_final,0.048,0.000,0.016,0,0,29778,scan chains by clock gate; the ECO stage found no slew miss; 577 hold cells; utilization 53.94%
+all-2,mfib,6_final,0.115,0.000,0.015,0,0,224042,way of all-2 and sensor inputs on the falling edge; 1029 hold cells against 3026 in signoff-2
+signoff-3,mfib_way,6_final,0.055,0.000,0.016,0,0,29778,make signoff from an empty build folder at 8b28065 with --record: SIGNOFF PASS; DEF and GDS equal to all-2; drop VDD 0.40% VSS 0.25%; 63.43 mW
+signoff-4,mfib,6_final,0.113,0.000,0.014,0,0,224042,the same make signoff: SIGNOFF PASS with levels and the die-area goal; drop VDD 0.70% VSS 0.48% VDD_SENS 0.24%; 288.34 mW; make checks then stopped at a missing hand-off folder
