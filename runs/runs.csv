@@ -55,3 +55,5 @@ all-2,mfib_way,6_final,0.048,0.000,0.016,0,0,29778,scan chains by clock gate; th
 all-2,mfib,6_final,0.115,0.000,0.015,0,0,224042,way of all-2 and sensor inputs on the falling edge; 1029 hold cells against 3026 in signoff-2
 signoff-3,mfib_way,6_final,0.055,0.000,0.016,0,0,29778,make signoff from an empty build folder at 8b28065 with --record: SIGNOFF PASS; DEF and GDS equal to all-2; drop VDD 0.40% VSS 0.25%; 63.43 mW
 signoff-4,mfib,6_final,0.113,0.000,0.014,0,0,224042,the same make signoff: SIGNOFF PASS with levels and the die-area goal; drop VDD 0.70% VSS 0.48% VDD_SENS 0.24%; 288.34 mW; make checks then stopped at a missing hand-off folder
+release-1,mfib_way,6_final,0.055,0.000,0.016,0,0,29778,release 1.0 from a fresh clone of b80e48f and an empty build folder: whole run and --release run SIGNOFF PASS with record 19 of 19; DEF and GDS equal to signoff-3
+release-1,mfib,6_final,0.113,0.000,0.014,0,0,224042,the same build: whole run and --release run SIGNOFF PASS with levels the die-area goal and record; make signoff exit 0 in 57 min; make handoff complete
