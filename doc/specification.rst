@@ -518,8 +518,18 @@ ways, with the insertion delay of the way taken from its timing view.
 
 A way output must be valid 0.40 ns after the clock at its pin, and a way input
 is budgeted at 0.45 ns. The 50 ps between them covers the 10 um channel wire
-(about 5 ps) and the difference in clock arrival at the two ways. The clock
-pins of neighbouring ways must therefore arrive within 45 ps of each other.
+(about 5 ps) and the difference in clock arrival at the two ways. The early
+side sets a tighter bound. A way input is held 30 ps (key) or 15 ps (result)
+after the clock, and the data that reaches it leaves its launching register
+between 55 and 74 ps after that register's clock pin (section Budgets). With
+the 45 ps allowed before release 1.1, a launching register clocked that much
+earlier than the capturing way would leave about 10 ps of the result's
+55 ps, and the early budgets would be near zero. The registers on the two
+sides of each partition boundary, spine to way and way to way, and the
+clock pins of neighbouring ways, must therefore arrive within 30 ps of each
+other at SS and FF. ``make clock-report`` holds the routed top to this
+bound, and was seen to fail on a way whose clock was made 20% late (an
+offset of 34 ps, which the old bound passed).
 
 ``pclk`` enters on the west edge with the APB pins and is buffered in the
 channels on its way to the update unit. ``sens_clk`` enters at the north edge
@@ -645,9 +655,13 @@ Budgets
    * - ``apb_`` inputs and outputs, ``presetn``
      - 4 ns
    * - way inputs at the pin
-     - valid 0.45 ns after the clock
+     - valid 0.45 ns after the clock; held 30 ps after it (``near_key_``) and
+       15 ps (``far_res_``)
    * - way outputs at the pin
-     - valid 0.40 ns after the clock
+     - valid 0.40 ns after the clock; held 60 ps after it (``far_key_``) and
+       45 ps (``near_res_``)
+   * - clock offset across a partition boundary
+     - 30 ps at SS and FF
    * - sensor outputs
      - 2.0 ns after ``sens_clk``
    * - sensor inputs
@@ -661,7 +675,9 @@ Budgets
    * - SLVT cells
      - at most 28%
    * - scan ports in shift
-     - 4 ns on each side of the 10 ns cycle
+     - 4 ns on each side of the 10 ns cycle at the top's ports; at the way's
+       pins, ``scan_in`` valid 5 ns after the edge and ``scan_out`` needed
+       5 ns before the next one
 
 Setup must be met at SS (0.63 V, 100 C) and hold at SS and FF, in both modes.
 ``way_id`` is a tie-off that does not change while the way runs, and its paths
@@ -669,6 +685,72 @@ are bounded to one core cycle with no hold check. ``rst_n`` is bounded to one co
 and has no hold check. The sensor inputs are launched on the falling edge of
 ``sens_clk``, so they have half a period (10 ns) of hold, and 8.5 ns of the
 other half remains after the sensor's 1.5 ns setup.
+
+Early budgets of the way
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until release 1.1 the way's inputs had an early budget of 0 ps, and the way
+held them with 516 hold cells, while the top and the neighbouring way deliver
+them much later (run record Hold cells). From release 1.1 the early budgets
+are derived from the top. Each way pin's data is traced, in flat timing at
+FF over the four ways, back to the registers that launch it, and its delay is
+taken from the clock pin of the latest-clocked of them (``make
+port-budgets``, the own early column; run budget-0 on the layouts of release
+1.0). The clock bound lets that register stand up to 30 ps before the
+capturing way's registers, so the early budget is the smallest such delay,
+less 30 ps, less 10 ps for the movement of the data when the levels are
+built again, rounded down to 5 ps. This is the earliest flat arrival less
+the offset that the bound still allows between the launching and capturing
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way inputs
+     - Driven by
+     - Smallest delay from the launching clock pin (ps)
+     - Budget (ps)
+   * - ``near_key_`` of the outer ways
+     - the inner way's ``far_key_`` registers
+     - 74.1
+     - 74.1 - 30 - 10 = 34.1, so 30
+   * - ``near_key_`` of the inner ways
+     - the spine's key registers
+     - 82.4
+     - larger
+   * - ``near_key_rst_n``
+     - the spine's reset register, or the inner way's
+     - 90.7
+     - the key's, 30
+   * - ``far_res_`` of the inner ways
+     - the outer way's ``near_res_`` registers
+     - 55.4
+     - 55.4 - 30 - 10 = 15.4, so 15
+
+The earliest flat arrivals, from the capturing way's mean, were larger
+(72.9 ps for the key of an inner way, 97.4 ps for the key of an outer way,
+45.3 ps for the result), since the launching registers then stood from 9.5 ps
+before to 23.2 ps after the capturing way's mean. The derivation uses the
+delay instead, so that the budget holds wherever the bound lets the two
+clocks stand.
+
+A way output feeds a neighbour's input, so its hold budget is the receiving
+input's early budget plus the 30 ps clock bound: ``far_key_`` is held 60 ps
+after the clock and ``near_res_`` 45 ps. With the 8 ps hold uncertainty the
+way must deliver 68 ps and 53 ps. The way of release 1.0 delivered 71.7 ps
+and 59.8 ps (run budget-0, own early column of the outputs), so these budgets
+add no hold cell there. The spine's drivers of the inner ways' keys are held
+to the way's timing view by the top's own timing, and the spine's capture of
+the inner ways' results likewise.
+
+In shift the top keeps its 4 ns scan port budgets, and its routes from its
+scan ports to the way's pins have 1 ns of the cycle. In release 1.0 they
+took 586 ps to ``scan_in`` and 490 ps from ``scan_out`` beyond the way's
+4 ns budgets (Integration notes, Partition port budgets), so the way's budgets are 5 ns.
+
+Late budgets, the reference point of every budget (the mean clock arrival at
+the registers), uncertainty and derates are unchanged, as are the top's port
+budgets.
 
 Memory read paths
 ~~~~~~~~~~~~~~~~~

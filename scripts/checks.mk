@@ -6,8 +6,8 @@ SIGNOFF_TOP_DIR ?= build/signoff/mfib
 .PHONY: hold-groups hold-way-groups hold-top-groups
 .PHONY: test-checks test-check-targets test-check-sensor test-flat-timing test-clock-report test-hold-groups
 
-checks: check-targets check-sensor flat-timing clock-report handoff-check hold-groups
-test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report test-handoff-check test-hold-groups
+checks: check-targets check-sensor flat-timing clock-report handoff-check hold-groups port-budgets
+test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report test-handoff-check test-hold-groups test-port-budgets
 
 # utilization, outline, channels and SLVT share of the final layouts
 way_cells := $(checks_dir)/mfib_way/cells.txt
@@ -83,6 +83,10 @@ test-clock-report:
 	  echo "clock_report passed with the clock of u_way1 twice as slow"; exit 1; \
 	fi
 	grep -q 'MISS SS spine to u_way1 key' $(test_dir)/clock_report.log
+	if $(call layout,$(flat_env) REPORTS_DIR=$(test_dir) EXTRA_SDC=tests/cases/late_way1_clock.sdc $(call session_env,func-ss),scripts/clock_report.tcl,$(test_dir)/clock_report_bound.log); then \
+	  echo "clock_report passed with the clock of u_way1 20% late"; exit 1; \
+	fi
+	grep -Eq 'MISS SS u_way0 to u_way1 result: .* worst offset \+3[0-9.]+, bound 30$$' $(test_dir)/clock_report_bound.log
 
 hold_case := tests/cases/mfib_way_loose_hold_cell.def
 

@@ -1,14 +1,15 @@
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 # bounds, ps
-# A way output is valid 0.40 ns after its clock and a way input is budgeted
-# at 0.45 ns, and the 10 um channel takes about 5 ps of the 50 ps between,
-# which leaves 45 ps for the clock arrival between the two sides of a
-# partition boundary. The top's port budgets count from the mean arrival,
-# and a port register may stand off it by 5% of the period, as the
-# sign-off allows a level's own port registers, here against the mean of
-# the whole engine.
-set interface_bound 45.0
+# The way's inputs are held 30 ps (key) and 15 ps (result) after the clock,
+# and its outputs for that budget plus the clock offset between the two
+# sides of a partition boundary. The offset is bounded to 30 ps at SS and FF
+# (specification, Clock tree); at 45 ps the early budgets that flat timing
+# gives would be near zero. The top's port budgets count from the mean
+# arrival, and a port register may stand off it by 5% of the period, as the
+# sign-off allows a level's own port registers, here against the mean of the
+# whole engine.
+set interface_bound 30.0
 set port_bound 50.0
 
 # register arrivals

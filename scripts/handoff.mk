@@ -3,7 +3,7 @@ handoff_log := build/handoff_logs
 modes := func shift
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
-.PHONY: handoff handoff-check test-handoff-check port-budgets
+.PHONY: handoff handoff-check test-handoff-check port-budgets test-port-budgets
 
 # timing of one level on its final netlist and parasitics
 # The sessions run in OpenROAD, whose timer reads -reference_pin as the
@@ -130,8 +130,10 @@ handoff: $(handoff_dir)/SHA256SUMS
 # port budgets of the way against the flat timing of both levels
 # Each way pin's arrival (inputs) or required time (outputs) is taken from a
 # flat session, worst over the four ways and the corners below, and held to
-# the budget SDC of its mode. A budget that the layouts exceed is listed as a
-# miss, but does not stop the target, because flat timing checks the paths.
+# the budget SDC of its mode, at both ends of each net: an input's arrival
+# against its budget, an output's required time at the receiving side and its
+# own earliest arrival against its hold budget. A budget that the layouts
+# exceed is a miss and stops the target.
 budget_sessions := func-ss func-ff shift-ss shift-ff
 budget_tables := $(foreach session,$(budget_sessions),$(flat_dir)/budgets_$(subst -,_,$(session)).tsv)
 
@@ -145,6 +147,15 @@ $(flat_dir)/port_budgets.rst: scripts/port_budget_table.py $(budget_tables) $(bu
 	  --table $@ | tee $(flat_dir)/port_budgets.txt
 
 port-budgets: $(flat_dir)/port_budgets.rst
+
+# the table must fail on a key that arrives before its early budget
+test-port-budgets: $(handoff_dir)/mfib_way/mfib_way_budget_func.sdc
+	mkdir -p $(checks_dir)/tests
+	if $(PYTHON_EXE) scripts/port_budget_table.py --budget func=$< --measured func:FF=tests/cases/budgets_early_key.tsv \
+	  --table $(checks_dir)/tests/port_budgets.rst > $(checks_dir)/tests/port_budgets.log; then \
+	  echo "port_budget_table passed a key that arrives 20 ps after the clock"; exit 1; \
+	fi
+	grep -q 'MISS near key func at FF: .* hold 20.0 against 30.0, slack -10.0 (u_way1/near_key_valid FF)' $(checks_dir)/tests/port_budgets.log
 
 # crossings of the top with the ways as timing views, against flat timing,
 # which shows how closely the way's views stand for its netlist

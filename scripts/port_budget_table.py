@@ -19,9 +19,12 @@ ROWS = [
 ]
 
 # The clock pins of neighbouring ways must arrive within this bound of each
-# other, so that a way output valid 400 ps after its clock meets the next
-# way's 450 ps input budget across the channel.
-CLOCK_BOUND = 45.0
+# other, the bound that the way's early input budgets and its outputs' hold
+# budgets allow for (specification, Clock tree).
+CLOCK_BOUND = 30.0
+# data movement that an early input budget leaves between the flat arrival
+# and the budget
+MOVEMENT = 10.0
 NEIGHBOURS = [("u_way0", "u_way1"), ("u_way2", "u_way3")]
 
 
@@ -71,13 +74,15 @@ def read_measured(path):
     measured = {"clock_pins": {}, "pins": []}
     for number, line in enumerate(open(path), 1):
         words = line.split()
+        if words[:1] and words[0].startswith("#"):
+            continue
         if words[:2] == ["clock", "period"]:
             measured["period"] = float(words[2])
         elif words[:1] == ["mean"] and len(words) == 11:
             measured["clock_pins"][words[1]] = (float(words[9]) + float(words[10])) / 2
-        elif words[:1] == ["pin"] and len(words) == 6:
-            times = [None if word == "-" else float(word) for word in words[4:6]]
-            measured["pins"].append((words[1], words[2], words[3], times[0], times[1]))
+        elif words[:1] == ["pin"] and len(words) == 7:
+            times = [None if word == "-" else float(word) for word in words[4:7]]
+            measured["pins"].append((words[1], words[2], words[3], times[0], times[1], times[2]))
         else:
             raise SystemExit(f"port_budget_table: {path}:{number}: unparsed line: {line.rstrip()}")
     if "period" not in measured or len(measured["clock_pins"]) != 4 or not measured["pins"]:
@@ -141,8 +146,9 @@ def main():
             pattern = matcher(ports)
             late = []
             early = []
+            own = []
             for corner, data in mode_sessions.items():
-                for way, name, pin_direction, latest, earliest in data["pins"]:
+                for way, name, pin_direction, latest, earliest, own_delay in data["pins"]:
                     if not pattern.match(name):
                         continue
                     if pin_direction != direction:
@@ -152,10 +158,12 @@ def main():
                         late.append((latest, where))
                     if earliest is not None:
                         early.append((earliest, where))
+                    if own_delay is not None and corner == "FF":
+                        own.append((own_delay, where))
             if isinstance(budget, str):
                 if late or early:
                     raise SystemExit(f"port_budget_table: {label} is {budget}, yet flat timing times it")
-                table.append([label, mode, budget, "not timed flat", "", "", "", "", ""])
+                table.append([label, mode, budget, "not timed flat", "", "", "", "", "", "", ""])
                 print(f"pass {label} {mode}: {budget}, no timed path flat")
                 continue
             if not late or not early:
@@ -170,14 +178,32 @@ def main():
                 hold_value, hold_where = max(early)
                 setup_slack = setup_value - budget["max"]
                 hold_slack = budget["min"] - hold_value
+            # The driving end: an output's own earliest arrival at its pin,
+            # from this way's mean, must keep its hold budget. For an input,
+            # the data's delay from its launching register's clock pin is
+            # given, from which the early budget is derived (less the clock
+            # bound and data movement).
+            own_text = ""
+            own_slack_text = ""
+            own_where = ""
+            if own:
+                own_value, own_where = min(own)
+                own_text = f"{own_value:.1f}"
+                if direction == "output":
+                    own_slack = own_value - budget["min"]
+                    own_slack_text = f"{own_slack:+.1f}"
+                    hold_slack = min(hold_slack, own_slack)
+                else:
+                    own_slack_text = f"budget {own_value - CLOCK_BOUND - MOVEMENT:.1f}"
             verdict = "pass" if setup_slack >= 0 and hold_slack >= 0 else "MISS"
             misses += verdict == "MISS"
             print(f"{verdict} {label} {mode} at {corners}: setup {setup_value:.1f} against {budget['max']:.1f}, "
                   f"slack {setup_slack:+.1f} ({setup_where}); hold {hold_value:.1f} against {budget['min']:.1f}, "
-                  f"slack {hold_slack:+.1f} ({hold_where})")
+                  f"slack {hold_slack:+.1f} ({hold_where})"
+                  + (f"; own early {own_text} at FF, {own_slack_text} ({own_where})" if own else ""))
             table.append([label, mode, f"{budget['max']:.0f}", f"{setup_value:.1f}", f"{setup_slack:+.1f}",
                           f"{budget['min']:.0f}", f"{hold_value:.1f}", f"{hold_slack:+.1f}",
-                          f"{setup_where}; {hold_where}"])
+                          own_text, own_slack_text, f"{setup_where}; {hold_where}" + (f"; {own_where}" if own else "")])
 
         spread = []
         for corner, data in mode_sessions.items():
@@ -191,19 +217,20 @@ def main():
         print(f"{verdict} clock {mode} at {corners}: neighbouring clock pins {gap:.1f} apart against {CLOCK_BOUND:.0f}, "
               f"slack {slack:+.1f} ({where})")
         table.append(["clock", mode, f"{CLOCK_BOUND:.0f} between neighbours", f"{gap:.1f}", f"{slack:+.1f}",
-                      "", "", "", where])
+                      "", "", "", "", "", where])
 
     with open(arguments.table, "w") as file:
         file.write(".. generated by make port-budgets (scripts/port_budget_table.py)\n\n")
         file.write(".. list-table::\n   :header-rows: 1\n\n")
         header = ["Ports", "Mode", "Late budget (ps)", "Latest (ps)", "Slack (ps)",
-                  "Early budget (ps)", "Earliest (ps)", "Slack (ps)", "Worst at (late; early)"]
+                  "Early budget (ps)", "Earliest (ps)", "Slack (ps)", "Own early at FF (ps)",
+                  "Own slack or derived budget (ps)", "Worst at (late; early; own)"]
         for row in [header] + table:
             file.write(f"   * - {row[0]}\n")
             for cell in row[1:]:
                 file.write(f"     - {cell}\n" if cell else "     -\n")
     print(f"port_budget_table: {misses} budgets exceeded, table in {arguments.table}")
-    return 0
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":

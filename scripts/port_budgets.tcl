@@ -67,6 +67,38 @@ foreach way $way_instances {
         }
       }
     }
+    # The last field is the data's own early delay: for an input, from the
+    # clock pin of the latest-clocked register that launches onto it (the
+    # early budget is derived from it, since the clock bound moves that
+    # register against the capturing way); for an output, the earliest
+    # arrival at the pin from this way's mean, which its hold budget holds.
+    set own -
+    set earliest {}
+    foreach edge {rise fall} {
+      set arrival_min [get_property $pin arrival_min_$edge]
+      if {[finite $arrival_min]} {
+        lappend earliest $arrival_min
+      }
+    }
+    if {[llength $earliest] > 0} {
+      set earliest [tcl::mathfunc::min {*}$earliest]
+      if {$direction eq "input"} {
+        set launches {}
+        foreach cell [get_fanin -to $pin -flat -startpoints_only -only_cells] {
+          foreach clock_pin [get_pins -quiet [get_full_name $cell]/CLK] {
+            set value [get_property $clock_pin arrival_min_rise]
+            if {[finite $value]} {
+              lappend launches $value
+            }
+          }
+        }
+        if {[llength $launches] > 0} {
+          set own [format %.3f [expr {$earliest - [tcl::mathfunc::max {*}$launches]}]]
+        }
+      } else {
+        set own [format %.3f [expr {$earliest - $mean_early}]]
+      }
+    }
     set pick [expr {$direction eq "input" ? {max min} : {min max}}]
     set words {}
     foreach key {late early} choose $pick {
@@ -76,7 +108,7 @@ foreach way $way_instances {
         lappend words -
       }
     }
-    puts $file "pin $way $port $direction [join $words]"
+    puts $file "pin $way $port $direction [join $words] $own"
   }
 }
 close $file

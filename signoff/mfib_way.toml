@@ -49,38 +49,40 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # near and far budgets of the specification, section Budgets, which shift mode
-# keeps
+# keeps: inputs held 30 ps (key) and 15 ps (result) after the clock, and
+# outputs held for the receiving input's budget plus the 30 ps clock bound
 [[timing.port]]
 name = "near_key_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.030, 0.45]
 
 [[timing.port]]
 name = "far_res_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.015, 0.45]
 
 [[timing.port]]
 name = "far_key_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.060, 0.6]
 
 [[timing.port]]
 name = "near_res_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.045, 0.6]
 
-# scan ports, 4 ns on each side of the shift cycle, and scan_out held to
-# the other outputs' budget in functional mode
+# scan ports, 5 ns on each side of the shift cycle (the top keeps 4 ns at its
+# own ports), and scan_out held to the other outputs' budget in functional
+# mode
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "scan_out*"

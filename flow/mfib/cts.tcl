@@ -100,10 +100,9 @@ foreach file $::env(SDC_FILE) {
 free_scan_inputs_by_clock $scan_in_clocks
 estimate_parasitics -placement
 
-# The ways' registers must come within 45 ps of the spine's, the spread
-# allowed between the clock pins of neighbouring ways, and the SRAMs within
-# 25 ps.
-report_clock_balance $way_master [list $trie_master $bitmap_master] 45 25
+# The ways' registers must come within 30 ps of the spine's, the clock
+# bound of the partition boundaries, and the SRAMs within 25 ps.
+report_clock_balance $way_master [list $trie_master $bitmap_master] 30 25
 report_clock_skew -digits 1
 
 # repair at both corners
