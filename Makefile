@@ -85,11 +85,11 @@ $(way)/3_place.sum: $(way_common) flow/checks.tcl flow/scan_stitch.tcl flow/plac
 $(way)/3_place.odb: $(way)/3_place.sum
 	$(call layout,$(way_env),flow/mfib_way/place.tcl,$(way)/logs/3_place.log)
 
-$(way)/4_cts.sum: $(way_common) flow/mfib_way/cts.tcl $(way)/3_place.odb
+$(way)/4_cts.sum: $(way_common) flow/mfib_way/cts.tcl constraints/mfib_way_hold_repair.sdc $(way)/3_place.odb
 $(way)/4_cts.odb: $(way)/4_cts.sum
 	$(call layout,$(way_env),flow/mfib_way/cts.tcl,$(way)/logs/4_cts.log)
 
-$(way)/5_route.sum: $(way_common) flow/mfib_way/route.tcl $(way)/4_cts.odb
+$(way)/5_route.sum: $(way_common) flow/mfib_way/route.tcl constraints/mfib_way_hold_repair.sdc $(way)/4_cts.odb
 $(way)/5_route.odb: $(way)/5_route.sum
 	$(call layout,$(way_env),flow/mfib_way/route.tcl,$(way)/logs/5_route.log)
 

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 12 come from the review of
-the first plan and rows A to C from a second review of the plan after those
-fixes. Bench tests are runs of the top-level testbench, selected with
+the first plan, rows A to C from a second review of the plan after those
+fixes, and rows D to G from the review of the way's budget change of release
+1.1. Bench tests are runs of the top-level testbench, selected with
 ``+test=NAME``.
 
 .. list-table::
@@ -134,6 +135,42 @@ fixes. Bench tests are runs of the top-level testbench, selected with
      - The reset request is held in the ``pclk`` domain until the sensor
        domain acknowledges it, and sensor control writes wait until then.
      - ``+test=sensor``
+   * - D
+     - The early budgets must hold against clock movement that the kept
+       bounds allow. Under a 45 ps bound, ``u_way2``'s ``far_res_`` inputs at
+       45.3 ps could fall to 17 ps.
+     - serious
+     - The partition boundaries are bounded to 30 ps at SS and FF, and each
+       early budget is the smallest delay from a launching register's clock
+       pin, less that bound and 10 ps (specification, Early budgets of the
+       way).
+     - ``make clock-report`` (30 ps, seen to fail on a way clocked 20% late)
+       and ``make port-budgets`` from flat timing at FF
+   * - E
+     - A way's outputs held only 0 ps could deliver into a neighbour built for
+       a 15 ps early budget.
+     - serious
+     - Each output is held for the receiving input's budget plus the clock
+       bound: ``far_key_`` 60 ps and ``near_res_`` 45 ps.
+     - the way's sign-off (output hold at every corner) and ``make
+       port-budgets`` at both ends of each way-to-way net
+   * - F
+     - Clocking the request registers early would take the same hold from the
+       paths that they launch (``request_tag`` to the tag pipeline, the
+       ``iif`` links, the stage-2 clock gate enable, the trie level-0
+       address).
+     - minor
+     - Not done. The top's request inputs keep their hold cells, with their
+       cause in the run record Hold cells.
+     - ``make hold-groups`` before and after the change, with the request
+       group and its cause
+   * - G
+     - The run record Hold cells gave the sign-off's bound at port registers
+       as 30 ps from the mean. It is the larger of 5% of the period and
+       30 ps, so 50 ps.
+     - minor
+     - Corrected there.
+     - the run record Hold cells
 
 The first review also recomputed the widths of request, key, slot and result,
 the memory counts for each value of ``SLOTS``, the latency and the alignment of

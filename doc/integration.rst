@@ -566,35 +566,53 @@ them with an ideal clock.
    * - Ports
      - func
      - shift
-   * - ``near_key_``, ``far_res_`` inputs
-     - arrive by 450 ps, and not before 0 ps
+   * - ``near_key_`` inputs
+     - arrive by 450 ps, and not before 30 ps
      - as in func
-   * - ``far_key_``, ``near_res_`` outputs
-     - needed 600 ps before the next edge, and held 0 ps after it
+   * - ``far_res_`` inputs
+     - arrive by 450 ps, and not before 15 ps
+     - as in func
+   * - ``far_key_`` outputs
+     - needed 600 ps before the next edge, and held 60 ps after it
+     - as in func, in the 10 ns cycle
+   * - ``near_res_`` outputs
+     - needed 600 ps before the next edge, and held 45 ps after it
      - as in func, in the 10 ns cycle
    * - ``scan_in``
      - held at 0 by case analysis
-     - 4 ns each side of the cycle
+     - valid 5 ns after the edge, held 0 ps
    * - ``scan_out``
-     - as the other outputs
-     - 4 ns each side of the cycle
+     - needed 600 ps before the next edge, held 0 ps
+     - needed 5 ns before the next edge, held 0 ps
    * - ``way_id``
      - tie-off, bounded to 1 ns, no hold
      - as in func
    * - ``clk``
-     - within 45 ps of the neighbouring way's clock pin
+     - within 30 ps of the neighbouring way's clock pin, and the registers
+       on both sides of each boundary within 30 ps of each other
      - as in func
+
+The early budgets and the output hold budgets are derived in the
+specification, section Early budgets of the way: each input's from the
+delay of its data from the launching register's clock pin in flat timing,
+less the 30 ps clock bound and 10 ps, and each output's as the receiving
+input's budget plus the bound. Until release 1.1 the inputs were held 0 ps,
+the outputs 0 ps and the scan ports 4 ns each side.
 
 ``make port-budgets`` takes the time of every way pin from flat timing and
 sets the worst of each port group, over the four ways and the corners SS and
-FF, against these budgets. An input gives its latest and earliest arrival
-from the clock edge as it arrives, on average, at that way's registers (late
-for setup, early for hold). An output gives the latest and earliest arrival
-at the pin that the receiving register takes, counted the same way and with
-the clock uncertainty included, so that its budget is the period less the
-output delay and 30 ps for setup, and 8 ps for hold. A pin with no timed
-path, such as a tied or unconnected one, is left out. The table is the
-output of that target.
+FF, against these budgets, at both ends of each net. An input gives its
+latest and earliest arrival from the clock edge as it arrives, on average,
+at that way's registers (late for setup, early for hold). An output gives
+the latest and earliest arrival at the pin that the receiving register
+takes, counted the same way and with the clock uncertainty included, so that
+its budget is the period less the output delay and 30 ps for setup, and the
+hold uncertainty of 8 ps plus its hold budget for hold. An output also gives
+its own earliest arrival at FF, from its way's mean, which must keep that
+hold budget; for an input, the own column gives the data's delay from its
+launching register's clock pin and the early budget derived from it. A pin
+with no timed path, such as a tied or unconnected one, is left out. The
+target fails if any group misses its budget. The table is its output.
 
 .. list-table::
    :header-rows: 1

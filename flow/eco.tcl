@@ -188,7 +188,10 @@ proc eco_place_and_route {resized reroute drc_report} {
 
   # The router can leave a few violations where a rerouted net meets its
   # neighbours. The nets that it names lose their wires and are routed
-  # again, at most twice.
+  # again. Where that leaves a knot of violations in one spot, the next
+  # tries also free every net of the cells within 2 um (then 4 um) of each
+  # violation, so that the router can lay the spot out anew. At most four
+  # tries.
   set tries 0
   while {1} {
     detailed_route -output_drc $drc_report
@@ -197,7 +200,7 @@ proc eco_place_and_route {resized reroute drc_report} {
     if {$violations == 0} {
       break
     }
-    if {[incr tries] > 2} {
+    if {[incr tries] > 4} {
       error "eco: the router left $violations violations after $tries routes"
     }
     set culprits {}
@@ -215,6 +218,35 @@ proc eco_place_and_route {resized reroute drc_report} {
         }
         lappend culprits $net
       }
+    }
+    if {$tries >= 3} {
+      set reach [dbu [expr {2.0 * ($tries - 2)}]]
+      set boxes {}
+      foreach {line x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list [expr {[dbu $x1] - $reach}] [expr {[dbu $y1] - $reach}] \
+          [expr {[dbu $x2] + $reach}] [expr {[dbu $y2] + $reach}]]
+      }
+      if {[llength $boxes] == 0} {
+        error "eco: no violation box could be read in $drc_report"
+      }
+      set spot 0
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach near $boxes {
+          lassign $near xl yl xh yh
+          if {[$box xMax] >= $xl && [$box xMin] <= $xh && [$box yMax] >= $yl && [$box yMin] <= $yh} {
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend culprits $net
+              }
+            }
+            incr spot
+            break
+          }
+        }
+      }
+      puts "eco: $spot cells within [microns $reach] um of the violations have their nets routed again"
     }
     set culprits [lsort -unique $culprits]
     if {[llength $culprits] == 0} {

@@ -587,7 +587,8 @@ the SRAMs must stay within 25 ps of the mean.
 Pulling the request registers to the mean would give their inputs about
 17 ps at the top and 18 ps in the way. The same registers launch the key
 copies and the tag pipeline, whose hold paths would lose as much, and the
-sign-off allows port registers 30 ps from the mean. It was not tried.
+sign-off allows port registers the larger of 5% of the period and 30 ps
+from the mean, so 50 ps at 1 GHz. It was not tried.
 
 Launching the sensor's inputs on the falling edge of ``sens_clk``, as the
 top clock tree record notes, would remove its 128 cells. It needed an RTL
@@ -674,8 +675,8 @@ and the gap is 40 to 44 ps. On ``key_data[203]`` the port buffer leaves
 17.7 ps to make up, and one HB2xp67 (74.0 ps) does.
 
 A tree fix would have to pull the capture registers forward by about these
-amounts. At the top that is more than the 30 ps from the mean that the
-sign-off allows port registers. In the way it would fit, but the same
+amounts. At the top that is more than the 50 ps from the mean that the
+sign-off allows port registers (the larger of 5% of the period and 30 ps). In the way it would fit, but the same
 registers launch the key copies of the channels and the scan links between
 key registers, whose hold paths would lose as much. The group therefore
 stands with the budgets and the derates, and no tree fix was tried.

@@ -100,16 +100,22 @@ foreach file $::env(SDC_FILE) {
 free_scan_inputs_by_clock $scan_in_clocks
 estimate_parasitics -placement
 
-# The ways' registers must come within 30 ps of the spine's, the clock
-# bound of the partition boundaries, and the SRAMs within 25 ps.
-report_clock_balance $way_master [list $trie_master $bitmap_master] 30 25
+# The ways' registers must come within 45 ps of the spine's, and the SRAMs
+# within 25 ps. This guard takes a way's registers as its pin latency plus
+# the one insertion figure of its timing view, which in release 1.0 put
+# u_way1 32.8 ps after the spine's mean at FF where flat timing gave at most
+# 21.8 ps across its boundaries. The 30 ps bound of the partition
+# boundaries is held on the routed levels by make clock-report.
+report_clock_balance $way_master [list $trie_master $bitmap_master] 45 25
 report_clock_skew -digits 1
 
 # repair at both corners
 # The hold buffers of the platform (HB*) are barred with the other weak
 # cells, and freed here because they give most delay for their area.
 unset_dont_use [get_lib_cells HB*]
+apply_way_budgets 20
 repair_timing -setup -setup_margin 20
+remove_way_budgets
 repair_timing -hold -hold_margin 20 -max_buffer_percent 60
 detailed_placement
 check_placement

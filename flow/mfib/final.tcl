@@ -40,9 +40,13 @@ foreach corner {SS FF} {
 }
 write_timing_summary 6_final
 
-# The ways' registers must come within 30 ps of the spine's, the clock
-# bound of the partition boundaries, and the SRAMs within 25 ps.
-report_clock_balance $way_master [list $trie_master $bitmap_master] 30 25
+# The ways' registers must come within 45 ps of the spine's, and the SRAMs
+# within 25 ps. This guard takes a way's registers as its pin latency plus
+# the one insertion figure of its timing view, which in release 1.0 put
+# u_way1 32.8 ps after the spine's mean at FF where flat timing gave at most
+# 21.8 ps across its boundaries. The 30 ps bound of the partition
+# boundaries is held on the routed levels by make clock-report.
+report_clock_balance $way_master [list $trie_master $bitmap_master] 45 25
 report_clock_skew -digits 1
 
 # static drop

@@ -28,7 +28,9 @@ write_timing_summary 5_1_grt_before_repair
 global_route -start_incremental
 repair_design -slew_margin 10 {*}[router_options repair_design]
 unset_dont_use [get_lib_cells HB*]
+apply_way_budgets 10
 repair_timing -setup -setup_margin 10
+remove_way_budgets
 repair_timing -hold -hold_margin 15 -max_buffer_percent 60
 detailed_placement
 check_placement

@@ -241,7 +241,14 @@ report_clock_skew -digits 1
 # SRAM inputs ask 50 ps of hold at every corner.
 unset_dont_use [get_lib_cells HB*]
 repair_timing -setup -setup_margin 15
+# The port paths are repaired to 5 ps over their budgets, the rest to 15 ps
+# (constraints/mfib_way_hold_repair.sdc gives the reason).
+read_constraints $repair_sdc
 repair_timing -hold -hold_margin 15 -max_buffer_percent 60
+foreach file $::env(SDC_FILE) {
+  read_constraints $file
+}
+free_scan_inputs
 detailed_placement
 check_placement
 

@@ -23,7 +23,14 @@ global_route -start_incremental
 repair_design {*}[router_options repair_design]
 unset_dont_use [get_lib_cells HB*]
 repair_timing -setup -setup_margin 10
+# The port paths are repaired to 5 ps over their budgets, the rest to 15 ps
+# (constraints/mfib_way_hold_repair.sdc gives the reason).
+read_constraints $repair_sdc
 repair_timing -hold -hold_margin 15 -max_buffer_percent 60
+foreach file $::env(SDC_FILE) {
+  read_constraints $file
+}
+free_scan_inputs
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_route_congestion.rpt
