@@ -614,6 +614,9 @@ launching register's clock pin and the early budget derived from it. A pin
 with no timed path, such as a tied or unconnected one, is left out. The
 target fails if any group misses its budget. The table is its output.
 
+The table below is that output for the layouts of release 1.1 (run v3; the
+release build gives the same layouts, run record Release 1.1).
+
 .. list-table::
    :header-rows: 1
 
@@ -625,61 +628,75 @@ target fails if any group misses its budget. The table is its output.
      - Early budget (ps)
      - Earliest (ps)
      - Slack (ps)
-     - Worst at (late; early)
+     - Own early at FF (ps)
+     - Own slack or derived budget (ps)
+     - Worst at (late; early; own)
    * - near key
      - func
      - 450
-     - 438.6
-     - +11.4
-     - 0
-     - 72.9
-     - +72.9
-     - u_way2/near_key_data[171] SS; u_way1/near_key_data[142] FF
+     - 428.4
+     - +21.6
+     - 30
+     - 77.6
+     - +47.6
+     - 82.4
+     - budget 42.4
+     - u_way1/near_key_data[34] SS; u_way1/near_key_data[173] FF; u_way3/near_key_data[174] FF
    * - far key
      - func
      - 370
-     - 609.3
-     - +239.3
-     - 8
-     - -46.9
-     - +54.9
-     - u_way2/far_key_data[159] SS; u_way1/far_key_data[26] FF
+     - 667.6
+     - +297.6
+     - 68
+     - -4.7
+     - +9.3
+     - 77.3
+     - +9.3
+     - u_way1/far_key_valid SS; u_way1/far_key_data[199] FF; u_way2/far_key_data[219] FF
    * - near result
      - func
      - 370
-     - 434.5
-     - +64.5
-     - 8
-     - -21.0
-     - +29.0
-     - u_way2/near_res_pass_err SS; u_way3/near_res_data[6] FF
+     - 459.8
+     - +89.8
+     - 53
+     - 16.2
+     - +9.1
+     - 62.1
+     - +9.1
+     - u_way2/near_res_pass_data[12] SS; u_way3/near_res_data[31] FF; u_way0/near_res_pass_data[7] FF
    * - far result
      - func
      - 450
-     - 266.4
-     - +183.6
-     - 0
-     - 45.3
-     - +45.3
-     - u_way1/far_res_data[11] SS; u_way2/far_res_data[18] FF
+     - 266.0
+     - +184.0
+     - 15
+     - 72.3
+     - +57.3
+     - 82.8
+     - budget 42.8
+     - u_way1/far_res_data[3] SS; u_way2/far_res_data[2] FF; u_way2/far_res_data[2] FF
    * - reset in
      - func
      - 450
-     - 324.2
-     - +125.8
-     - 0
-     - 83.6
-     - +83.6
-     - u_way0/near_key_rst_n SS; u_way1/near_key_rst_n FF
+     - 306.4
+     - +143.6
+     - 30
+     - 76.5
+     - +46.5
+     - 85.2
+     - budget 45.2
+     - u_way2/near_key_rst_n SS; u_way1/near_key_rst_n FF; u_way1/near_key_rst_n FF
    * - reset out
      - func
      - 370
-     - 680.6
-     - +310.6
-     - 8
-     - -75.1
-     - +83.1
-     - u_way1/far_key_rst_n SS; u_way1/far_key_rst_n FF
+     - 794.4
+     - +424.4
+     - 68
+     - -22.4
+     - +29.5
+     - 97.5
+     - +29.5
+     - u_way2/far_key_rst_n SS; u_way1/far_key_rst_n FF; u_way2/far_key_rst_n FF
    * - scan in
      - func
      - held by case analysis
@@ -689,15 +706,19 @@ target fails if any group misses its budget. The table is its output.
      -
      -
      -
+     -
+     -
    * - scan out
      - func
      - 370
-     - 379.7
-     - +9.7
+     - 383.4
+     - +13.4
      - 8
-     - -105.1
-     - +113.1
-     - u_way2/scan_out[1] SS; u_way1/scan_out[3] FF
+     - -82.7
+     - +48.3
+     - 56.3
+     - +48.3
+     - u_way3/scan_out[4] SS; u_way0/scan_out[3] FF; u_way1/scan_out[4] FF
    * - way_id
      - func
      - bounded to 1000 ps, no hold
@@ -707,11 +728,15 @@ target fails if any group misses its budget. The table is its output.
      -
      -
      -
+     -
+     -
    * - clock
      - func
-     - 45 between neighbours
+     - 30 between neighbours
      - 18.8
-     - +26.2
+     - +11.2
+     -
+     -
      -
      -
      -
@@ -719,75 +744,91 @@ target fails if any group misses its budget. The table is its output.
    * - near key
      - shift
      - 450
-     - 438.6
-     - +11.4
-     - 0
-     - 72.9
-     - +72.9
-     - u_way2/near_key_data[171] SS; u_way1/near_key_data[142] FF
+     - 428.4
+     - +21.6
+     - 30
+     - 77.6
+     - +47.6
+     - 82.4
+     - budget 42.4
+     - u_way1/near_key_data[34] SS; u_way1/near_key_data[173] FF; u_way3/near_key_data[174] FF
    * - far key
      - shift
      - 9370
-     - 9609.3
-     - +239.3
-     - 8
-     - -46.9
-     - +54.9
-     - u_way2/far_key_data[159] SS; u_way1/far_key_data[26] FF
+     - 9667.6
+     - +297.6
+     - 68
+     - -4.7
+     - +9.3
+     - 77.3
+     - +9.3
+     - u_way1/far_key_valid SS; u_way1/far_key_data[199] FF; u_way2/far_key_data[219] FF
    * - near result
      - shift
      - 9370
-     - 9434.5
-     - +64.5
-     - 8
-     - -21.0
-     - +29.0
-     - u_way2/near_res_pass_err SS; u_way3/near_res_data[6] FF
+     - 9459.8
+     - +89.8
+     - 53
+     - 16.2
+     - +9.1
+     - 62.1
+     - +9.1
+     - u_way2/near_res_pass_data[12] SS; u_way3/near_res_data[31] FF; u_way0/near_res_pass_data[7] FF
    * - far result
      - shift
      - 450
-     - 266.4
-     - +183.6
-     - 0
-     - 45.3
-     - +45.3
-     - u_way1/far_res_data[11] SS; u_way2/far_res_data[18] FF
+     - 266.0
+     - +184.0
+     - 15
+     - 72.3
+     - +57.3
+     - 82.8
+     - budget 42.8
+     - u_way1/far_res_data[3] SS; u_way2/far_res_data[2] FF; u_way2/far_res_data[2] FF
    * - reset in
      - shift
      - 450
-     - 324.2
-     - +125.8
-     - 0
-     - 83.6
-     - +83.6
-     - u_way0/near_key_rst_n SS; u_way1/near_key_rst_n FF
+     - 306.4
+     - +143.6
+     - 30
+     - 76.5
+     - +46.5
+     - 85.2
+     - budget 45.2
+     - u_way2/near_key_rst_n SS; u_way1/near_key_rst_n FF; u_way1/near_key_rst_n FF
    * - reset out
      - shift
      - 9370
-     - 9680.6
-     - +310.6
-     - 8
-     - -75.1
-     - +83.1
-     - u_way1/far_key_rst_n SS; u_way1/far_key_rst_n FF
+     - 9794.4
+     - +424.4
+     - 68
+     - -22.4
+     - +29.5
+     - 97.5
+     - +29.5
+     - u_way2/far_key_rst_n SS; u_way1/far_key_rst_n FF; u_way2/far_key_rst_n FF
    * - scan in
      - shift
-     - 4000
-     - 4585.9
-     - -585.9
+     - 5000
+     - 4602.4
+     - +397.6
      - 0
-     - 78.4
-     - +78.4
-     - u_way3/scan_in[3] SS; u_way1/scan_in[3] FF
+     - 79.5
+     - +79.5
+     -
+     -
+     - u_way3/scan_in[2] SS; u_way1/scan_in[3] FF
    * - scan out
      - shift
-     - 5970
-     - 5479.7
-     - -490.3
+     - 4970
+     - 5483.4
+     - +513.4
      - 8
-     - -105.1
-     - +113.1
-     - u_way2/scan_out[1] SS; u_way1/scan_out[3] FF
+     - -82.7
+     - +48.3
+     - 56.3
+     - +48.3
+     - u_way3/scan_out[4] SS; u_way0/scan_out[3] FF; u_way1/scan_out[4] FF
    * - way_id
      - shift
      - bounded to 1000 ps, no hold
@@ -797,29 +838,31 @@ target fails if any group misses its budget. The table is its output.
      -
      -
      -
+     -
+     -
    * - clock
      - shift
-     - 45 between neighbours
+     - 30 between neighbours
      - 18.8
-     - +26.2
+     - +11.2
+     -
+     -
      -
      -
      -
      - u_way2 and u_way3 SS
 
-Two budgets are exceeded, both by the scan ports in shift, while flat
-timing meets. The ways' scan ports see the top's 4 ns budgets at the die
-edge plus the top's wires and buffers to the way pins, so ``scan_in``
-arrives up to 585.9 ps after its budget and ``scan_out`` is needed up to
-490.3 ps before its budget. The budgets of the two levels cannot both hold
-at their own pins. The scan paths inside the way are short, and shift meets
-flat with at least 0.67 ns of setup slack.
-
-Every other port group keeps its budget. The latest near key input arrives
-11.4 ps inside it (bit 171 of ``u_way2``, at SS), so a way built again
-against its budget SDC needs no extra slack on these inputs to work with
-this top. In func, ``scan_out`` keeps its budget by 9.7 ps. The clock pins
-of neighbouring ways arrive within 18.8 ps of each other, against 45 ps.
+Every port group keeps its budget in both modes, at both ends of its nets.
+The closest are the func ``scan_out`` (13.4 ps inside, ``u_way3``), the
+latest near key input (21.6 ps inside, bit 34 of ``u_way1`` at SS), and the
+outputs' own early arrivals (9.3 ps over the key outputs' 68 ps, 9.1 ps over
+the result outputs' 53 ps). The top's setup repair holds the way pins to
+these budgets (run record Way budgets from the top); before it did, three
+key bits of ``u_way2`` arrived up to 16.7 ps late and a func ``scan_out``
+was needed 56.0 ps early (run v2). In shift, the top's routes from its scan
+ports to the way pins take up to 602.4 ps of the 1 ns between the top's
+4 ns budgets and the way's 5 ns ones. The clock pins of neighbouring ways
+arrive within 18.8 ps of each other, against 30 ps.
 
 Known limits
 ------------
@@ -831,8 +874,6 @@ Known limits
   pins, since the kit has no LVS deck.
 - The configurations plant no fault of their own (no ``[[fault]]``), so the
   faults check of the sign-off has nothing to judge.
-- The scan port budgets of the way are exceeded in shift in the layouts of
-  run all-2, while flat timing meets.
 - The hand-off SDCs were checked in OpenROAD's timer alone. The top's
   abstract and timing views are not read by any run of the project.
 - The port budgets were measured at SS and FF, and the clock report covers
