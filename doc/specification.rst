@@ -737,16 +737,37 @@ clocks stand.
 A way output feeds a neighbour's input, so its hold budget is the receiving
 input's early budget plus the 30 ps clock bound: ``far_key_`` is held 60 ps
 after the clock and ``near_res_`` 45 ps. With the 8 ps hold uncertainty the
-way must deliver 68 ps and 53 ps. The way of release 1.0 delivered 71.7 ps
-and 59.8 ps (run budget-0, own early column of the outputs), so these budgets
-add no hold cell there. The spine's drivers of the inner ways' keys are held
-to the way's timing view by the top's own timing, and the spine's capture of
-the inner ways' results likewise.
+way must deliver 68 ps and 53 ps. In flat timing the way of release 1.0
+delivered 71.7 ps and 59.8 ps (run budget-0, own early column of the
+outputs), but the way's own check of these outputs reads less than flat
+timing does, as described below. The spine's drivers of the inner ways'
+keys, and its capture of the inner ways' results, are held to the way's
+timing view by the top's own timing and to the way's budgets by the top's
+setup repair.
+
+Each end of a way-to-way net thus takes the whole 30 ps bound, and the way's
+own check of an input or output counts its clock from the mean reference
+with the 5% derates uncredited. With the flow's 15 ps hold margin on both
+ends, the hold cells of the key moved from the way's inputs to its outputs
+(run v1, run record Way budgets from the top). The way's hold repair
+therefore takes the port budgets 10 ps later than the sign-off does, so its
+port paths stop 5 ps over their budgets while every other path keeps 15 ps.
+The port paths are short and moved by 0.3 ps from global routes to the
+routed layout in run v1.
+
+The top times the ways by their timing views, whose arcs are the ways' own
+delays, so the top's paths can use up a way's budget that the view does not
+show. The top's setup repair therefore holds each way pin whose budget binds
+within its margin to that budget: an input must arrive 450 ps after the mean
+clock arrival at the way's registers, and an output is taken as leaving
+370 ps after it. ``make port-budgets`` checks both ends of every way net in
+flat timing and fails on any miss.
 
 In shift the top keeps its 4 ns scan port budgets, and its routes from its
 scan ports to the way's pins have 1 ns of the cycle. In release 1.0 they
 took 586 ps to ``scan_in`` and 490 ps from ``scan_out`` beyond the way's
-4 ns budgets (Integration notes, Partition port budgets), so the way's budgets are 5 ns.
+4 ns budgets (run record Way budgets from the top), so the way's budgets
+are 5 ns. In release 1.1 the routes take up to 602 ps of that 1 ns.
 
 Late budgets, the reference point of every budget (the mean clock arrival at
 the registers), uncertainty and derates are unchanged, as are the top's port

@@ -57,3 +57,9 @@ signoff-3,mfib_way,6_final,0.055,0.000,0.016,0,0,29778,make signoff from an empt
 signoff-4,mfib,6_final,0.113,0.000,0.014,0,0,224042,the same make signoff: SIGNOFF PASS with levels and the die-area goal; drop VDD 0.70% VSS 0.48% VDD_SENS 0.24%; 288.34 mW; make checks then stopped at a missing hand-off folder
 release-1,mfib_way,6_final,0.055,0.000,0.016,0,0,29778,release 1.0 from a fresh clone of b80e48f and an empty build folder: whole run and --release run SIGNOFF PASS with record 19 of 19; DEF and GDS equal to signoff-3
 release-1,mfib,6_final,0.113,0.000,0.014,0,0,224042,the same build: whole run and --release run SIGNOFF PASS with levels the die-area goal and record; make signoff exit 0 in 57 min; make handoff complete
+budget-0,mfib,flat,,,,,,224042,make port-budgets on the release 1.0 layouts with each input's delay from its launching register: key 74.1 ps and result 55.4 ps at FF; outputs' own earliest 71.7 and 59.8 ps
+v1,mfib_way,5_route,,,,,,29778,derived budgets (inputs 30 and 15 ps; outputs 60 and 45 ps; scan 5 ns): 610 hold cells with 340 at the outputs and 133 at the key inputs; the ECO left 16 violations in one spot and stopped
+v1,mfib,6_final,0.118,0.000,0.018,,0,224042,on v1's way after the ECO reroutes a knot: 1279 hold cells; the flow's clock guard at 30 ps had failed the tree (u_way0 -40.0 ps at SS) and went back to 45 ps
+v2,mfib_way,6_final,0.052,0.000,0.011,,0,29778,way hold repair 5 ps over the port budgets: 204 hold cells; the ECO found no slew miss; whole sign-off run SIGNOFF PASS
+v2,mfib,6_final,,,,,0,224042,995 hold cells; make port-budgets missed 3 budgets (u_way2 key bits up to 16.7 ps late; func scan_out needed 56.0 ps early)
+v3,mfib,6_final,0.115,0.000,0.012,,0,224042,the top's setup repair holds 35 way pins to their budgets: make port-budgets and make clock-report pass in both modes; 998 hold cells
