@@ -8,10 +8,9 @@ takes the results. It is delivered as a hardened block that contains the four
 way partitions (``mfib_way``) and the sensor, with the views listed in
 *Hand-off package*. What each port does is given in *Interface*.
 
-Figures in this manual come from the layouts of run all-2 (commit 8b28065).
-A clean build at that commit gave the same DEF and GDS at both levels, and its
-whole sign-off runs, signoff-3 (way) and signoff-4 (top), are the recorded
-runs that give power, static drop and the sign-off's own slack and skew. The
+Figures in this manual come from the layouts of run v3 (commit 0e35677).
+The whole sign-off runs of the way and the top on these layouts passed, and
+they give power, static drop and the sign-off's own slack and skew. The
 target named beside each figure produces it again.
 
 .. image:: images/mfib_layout.png
@@ -20,7 +19,8 @@ target named beside each figure produces it again.
 .. image:: images/mfib_way_layout.png
    :alt: routed way partition, five memory columns with the band across them
 
-The pictures show the routed top and the routed way at their own scales.
+The pictures show the routed top and the routed way of run v3 at their own
+scales.
 ``make readme-picture README_DEF=build/mfib/final.def`` draws the top, and
 ``make way-readme-picture`` draws the way from its final DEF. In the way,
 the ten memories stand in two rows of five columns with the band between
@@ -152,29 +152,29 @@ transition of their tables (``build/handoff/views.txt``).
      - FF (ps)
    * - ``mfib``
      - ``clk``
-     - 362.8 to 432.5
-     - 280.5 to 327.5
-     - 231.4 to 273.5
+     - 366.5 to 434.6
+     - 283.4 to 330.9
+     - 234.7 to 276.2
    * - ``mfib``
      - ``pclk``
-     - 264.7 to 291.0
-     - 206.5 to 224.1
-     - 172.2 to 186.0
+     - 269.8 to 294.6
+     - 208.6 to 225.2
+     - 172.7 to 185.5
    * - ``mfib``
      - ``sens_clk``
-     - 74.4 to 93.8
-     - 57.6 to 70.1
-     - 47.8 to 56.9
+     - 83.8 to 93.7
+     - 63.6 to 70.6
+     - 51.9 to 58.0
    * - ``mfib_way``
      - ``clk``
-     - 167.5 to 202.5
-     - 128.7 to 152.8
-     - 104.2 to 124.6
+     - 167.3 to 204.0
+     - 128.3 to 153.8
+     - 104.7 to 125.5
 
 The budgets of the request, result and APB ports count from the mean clock
 arrival at the block's registers. ``make clock-report`` times both levels
 flat and takes the mean over all 12,878 registers on ``clk``, those of the
-ways included. It is 418.7 ps at SS and 258.0 ps at FF. The registers
+ways included. On run v3 it is 424.9 ps at SS and 261.6 ps at FF. The registers
 behind the ports stand close to that mean.
 
 .. list-table::
@@ -186,16 +186,16 @@ behind the ports stand close to that mean.
      - FF, spread and worst offset (ps)
    * - ``req_`` capture
      - 298
-     - 4.7, +9.4
-     - 6.5, -4.8
+     - 9.1, +10.9
+     - 4.6, -3.2
    * - ``res_`` launch
      - 53
-     - 14.1, +10.9
-     - 4.9, -3.7
+     - 9.1, +7.5
+     - 4.7, -5.5
 
-Inside each way the tree takes 184.3 to 184.7 ps at SS and 105.4 to 105.6 ps
+Inside each way the tree takes 185.9 to 186.2 ps at SS and 106.3 to 106.6 ps
 at FF from the way's clock pin to the mean of its 2,636 registers, which
-spread over 26.3 ps at SS and 14.7 ps at FF. The inner ways get their clock
+spread over 28.0 to 28.1 ps at SS and 15.4 ps at FF. The inner ways get their clock
 about 17 ps later than the outer ones.
 
 .. list-table::
@@ -207,33 +207,33 @@ about 17 ps later than the outer ones.
      - Clock pin, FF (ps)
      - Registers from the mean, FF (ps)
    * - ``u_way0``
-     - 222.2
-     - -28.5 to -2.3
-     - 143.5
-     - -14.2 to +0.5
+     - 227.7
+     - -29.2 to -1.2
+     - 146.4
+     - -14.5 to +0.9
    * - ``u_way1``
-     - 239.5
-     - -11.5 to +14.8
-     - 159.8
-     - +2.0 to +16.6
+     - 245.2
+     - -12.1 to +15.9
+     - 162.9
+     - +1.8 to +17.2
    * - ``u_way2``
-     - 241.1
-     - -10.0 to +16.2
-     - 161.5
-     - +3.6 to +18.2
+     - 244.9
+     - -12.4 to +15.6
+     - 163.5
+     - +2.4 to +17.8
    * - ``u_way3``
-     - 223.4
-     - -27.4 to -1.1
-     - 144.8
-     - -12.9 to +1.8
+     - 227.1
+     - -29.9 to -1.8
+     - 146.7
+     - -14.2 to +1.2
 
 The registers on the two sides of each partition boundary are at most
-21.1 ps apart at SS (``u_way3`` to ``u_way2``, result) and 21.8 ps at FF
-(spine to ``u_way2``, key), against a bound of 45 ps. The sign-off bounds
-the skew at each level's port registers: in the recorded runs at most
-9.2 ps in the way and 12.8 ps at the top from the mean (SS), against 50 ps.
-The way's registers spread over 15.9 ps and the top's own over 43.3 ps. A
-chip-level timer that reads the top's timing views gets
+21.5 ps apart at SS (``u_way3`` to ``u_way2``, result) and 23.5 ps at FF
+(spine to ``u_way2``, key), against a bound of 30 ps. The sign-off bounds
+the skew at each level's port registers to 50 ps from the mean. In the
+whole runs on run v3 it is at most 9.8 ps in the way (FF) and 16.3 ps at
+the top (SS). The way's registers spread over 15.8 ps and the top's own over
+30.6 ps. A chip-level timer that reads the top's timing views gets
 these insertions from the views. One that times the netlist with its SPEF
 uses the hand-off SDCs, whose numbers hold the arrival of the reference
 register (*Hand-off package*, section Constraints).
@@ -429,13 +429,13 @@ in these figures are the estimates of *Specification*, section Power.
      - Of which memories
      - Run
    * - ``mfib_way``
-     - 63.43 mW
+     - 63.46 mW
      - 58.21 mW
-     - signoff-3
+     - v3
    * - ``mfib``, four ways and the sensor included
-     - 288.34 mW
+     - 288.29 mW
      - 284.42 mW (ways, memories and sensor)
-     - signoff-4
+     - v3
 
 The sensor alone draws 0.5 mW on ``VDD_SENS``, the estimate of
 the requirements.
@@ -453,15 +453,15 @@ of 0.5% and the top 1.5% of the 2% budget of each core rail, and
      - ``VDD_SENS``
      - Run
    * - ``mfib_way``, limit 0.5%
-     - 0.40% (2.83 mV)
-     - 0.25% (1.75 mV)
+     - 0.40% (2.82 mV)
+     - 0.27% (1.87 mV)
      -
-     - signoff-3
+     - v3
    * - ``mfib``, limit 1.5% (``VDD_SENS`` 1%)
-     - 0.70% (4.90 mV)
-     - 0.48% (3.33 mV)
+     - 1.06% (7.45 mV)
+     - 0.48% (3.37 mV)
      - 0.24% (1.71 mV)
-     - signoff-4
+     - v3
 
 Scan
 ----
@@ -506,7 +506,7 @@ starts with the eight ``SDFLx1`` that drive the sensor's ``en``, ``start``
 and ``trim``, followed by the rising-edge flip-flops of the sensor domain.
 The order is in the delivered netlists and in the chain lists of the package
 (``mfib_scan_chains.txt`` and ``mfib_way_scan_chains.txt``), which the
-placement writes. On the placed netlists of run all-2, ``make scan-sim``
+placement writes. On the placed netlists of run v3, ``make scan-sim``
 shifted 602 bits through all 28 chains of the top and 579 bits through the
 5 chains of the way, and every chain passed. Paths between the three clock
 domains are not timed for hold, and a capture cycle must therefore pulse one
@@ -546,12 +546,13 @@ section Constraints).
 
 Flat timing times both levels together, with the way's netlist and SPEF in
 every way instance, in func and shift at SS, TT and FF (``make
-flat-timing``, run record *Flat timing of both levels*). Every session met
-setup and hold. The worst paths were +48 ps of setup (func, SS), the slot
-compare into the result register inside ``u_way2``, and +15 ps of hold (FF),
-between the two stages of the core reset synchronizer in the spine. Every
-partition crossing met with at least 84 ps, including the far way's round
-trip through the inner way.
+flat-timing``, run record *Flat timing of both levels*). On run v3 every
+session met setup and hold. The worst paths were +63 ps of setup (func, SS),
+the slot compare into the result register inside ``u_way1``, and +12 ps of
+hold (FF), the scan link from the second stage of the core reset
+synchronizer to the first trie level in the spine. Every partition crossing
+met with at least 70 ps, including the far way's round trip through the
+inner way.
 
 Partition port budgets
 ----------------------
@@ -879,5 +880,5 @@ Known limits
 - The port budgets were measured at SS and FF, and the clock report covers
   SS and FF. Flat timing also ran at TT.
 - Flat timing, the port budgets, the clock report, the hand-off check and
-  the scan shift simulation ran on the layouts of run all-2, which the
-  recorded runs signoff-3 and signoff-4 share.
+  the scan shift simulation ran on the layouts of run v3, on which the whole
+  sign-off runs of both levels also ran.
