@@ -615,8 +615,7 @@ launching register's clock pin and the early budget derived from it. A pin
 with no timed path, such as a tied or unconnected one, is left out. The
 target fails if any group misses its budget. The table is its output.
 
-The table below is that output for the layouts of release 1.1 (run v3; the
-release build gives the same layouts, run record Release 1.1).
+The table below is that output for the layouts of run v3.
 
 .. list-table::
    :header-rows: 1
