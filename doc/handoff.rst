@@ -10,12 +10,10 @@ from the final databases of the layout, and lists every file with its
 SHA-256 sum in ``build/handoff/SHA256SUMS``. The outline, pins, clocks and
 power of the levels are given in *Integration notes*.
 
-Figures in this manual come from the layouts of run all-2 (commit 8b28065),
-from which ``make handoff`` built the package. A clean build at that commit
-gave the same DEF and GDS at both levels, and its whole sign-off runs,
-signoff-3 (way) and signoff-4 (top), are the recorded runs that give the
-sign-off's own figures. The targets named beside each
-figure produce it again.
+Figures in this manual come from the layouts of run v3 (commit 0e35677),
+from which ``make handoff`` built the package. The whole sign-off runs of
+the way and the top on these layouts passed and give the sign-off's own
+figures. The targets named beside each figure produce it again.
 
 Views
 -----
@@ -48,7 +46,7 @@ Way partition
      - final netlist with every placed instance and its supply pins
      - all
      - ``make handoff``
-     - nothing beyond its source, the database of the GDS and DEF (451,179
+     - nothing beyond its source, the database of the GDS and DEF (451,345
        instances)
    * - ``mfib_way.spef``
      - parasitics of the final layout, one file for every corner because the
@@ -61,7 +59,7 @@ Way partition
        the whole way and the supply straps written as landing pieces
      - all
      - ``make way-views``
-     - the top's layout, and the top's sign-off in the recorded runs
+     - the top's layout, and the top's sign-off
    * - ``mfib_way_scan_chains.txt``
      - the five chains, each with its clock and its flip-flops in shift order
      - shift
@@ -71,15 +69,16 @@ Way partition
      - timing model of the routed way with its parasitics
      - SS, TT, FF, func
      - ``make way-views``
-     - the top's layout, the top's sign-off in the recorded runs, and ``make
-       view-crossings`` against flat timing
+     - the top's layout, the top's sign-off, and ``make view-crossings``
+       against flat timing
    * - ``mfib_way_func_ss.sdc`` and the other five of mode and corner
      - stand-alone constraints with plain numbers
      - SS, TT, FF, func and shift
      - ``make handoff``
      - ``make handoff-check``
    * - ``mfib_way_budget_func.sdc``, ``mfib_way_budget_shift.sdc``
-     - port budgets of the way against its ideal clock
+     - port budgets of the way against its ideal clock, as in *Integration
+       notes*, section Partition port budgets
      - func, shift
      - ``make handoff``
      - ``make port-budgets`` sets the flat timing against them
@@ -112,7 +111,7 @@ Top
      - final netlist with every placed instance and its supply pins
      - all
      - ``make handoff``
-     - nothing beyond its source, the database of the GDS and DEF (290,421
+     - nothing beyond its source, the database of the GDS and DEF (290,309
        instances)
    * - ``mfib.spef``
      - parasitics of the top's own wires, which end at the pins of the ways
@@ -160,8 +159,7 @@ Sensor
      - all
      - committed in ``views/``, from the figures of the requirements
        (*Sensor views*)
-     - the top's layout, the top's sign-off in the recorded runs, and ``make
-       check-sensor``
+     - the top's layout, the top's sign-off, and ``make check-sensor``
    * - ``tvsense_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views, 2.0 ns from clock to output, 1.5 ns setup and 0.5 ns
        hold
@@ -191,7 +189,7 @@ characterization:
   figures of the requirements. No layout or characterization stands behind
   them.
 - The ``area`` of each Liberty view is the timing model's sum of cell areas,
-  15,607.9 um2 for the way and 70,387.5 um2 for the top, and not the
+  15,595.6 um2 for the way and 70,325.2 um2 for the top, and not the
   outline. The outlines are in the abstracts (29,778.2 um2 for the way and
   224,042.1 um2 for the top).
 - The timing views leave out exceptions given with ``-through`` or ``-to``,
@@ -228,33 +226,33 @@ register and the two arrivals in a comment.
    * - ``mfib_way``
      - ``clk``
      - func
-     - 193.5, 230.3
-     - 141.3, 166.1
-     - 112.3, 131.1
+     - 194.2, 231.0
+     - 141.8, 167.0
+     - 112.8, 131.7
    * - ``mfib_way``
      - ``clk``
      - shift
-     - 201.5, 235.8
-     - 148.5, 172.6
-     - 119.1, 137.5
+     - 202.1, 236.6
+     - 149.1, 172.8
+     - 119.4, 137.8
    * - ``mfib``
      - ``clk``
      - func
-     - 397.0, 464.1
-     - 296.3, 345.3
-     - 239.6, 277.2
+     - 403.6, 469.0
+     - 302.3, 349.1
+     - 244.6, 281.6
    * - ``mfib``
      - ``pclk``
      - func
-     - 283.7, 331.9
-     - 215.1, 250.1
-     - 176.5, 204.0
+     - 288.7, 337.5
+     - 217.0, 251.8
+     - 176.5, 203.9
    * - ``mfib``
      - ``sens_clk``
      - func
-     - 106.3, 126.5
-     - 75.9, 89.4
-     - 59.5, 69.5
+     - 106.8, 127.2
+     - 78.7, 90.7
+     - 61.4, 70.6
 
 The other commands of the project's constraints (clocks, uncertainty, case
 analysis, derates, exceptions, driving cells and loads) are written as the
@@ -263,10 +261,17 @@ state their units (ps and fF) and set every clock propagated. They are meant
 for timing the final netlist with its SPEF.
 
 The budget SDCs of the way hold the same constraints with ideal clocks, so
-that each budget counts from the clock edge at the way's registers (450 ps
-for inputs, 600 ps before the next edge for outputs, 4 ns each side in shift
-for the scan ports). They are the partition's port budgets for a new
-implementation of the way.
+that each budget counts from the clock edge at the way's registers. The
+inputs arrive by 450 ps, and not before 30 ps (``near_key_``) or 15 ps
+(``far_res_``). The outputs are needed 600 ps before the next edge and held
+60 ps (``far_key_``) or 45 ps (``near_res_`` and ``near_res_pass_``) after
+it. In func ``scan_en`` and ``scan_in`` are held at 0 by case analysis. In
+shift the clock runs at 10 ns, ``scan_en`` is held at 1, and ``scan_in``
+arrives by 5 ns and is held 0 ps. ``scan_out`` is needed 600 ps (func) or
+5 ns (shift) before the next edge and is held 0 ps. ``way_id`` is bounded to
+1 ns in both modes. The files hold the 30 ps setup and 8 ps hold
+uncertainty of the project's constraints. They are the partition's port
+budgets for a new implementation of the way.
 
 Check of the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,8 +282,9 @@ under the hand-off SDC, in sessions of OpenROAD's timer, which reads
 reference pins as the sign-off does. It fails where the worst setup or hold
 slack, or the setup or hold slack of any port, differs by more than 3 ps.
 ``make test-handoff-check`` adds one line that makes ``near_key_valid``
-arrive at 700 ps, 19.7 ps after its budget at SS, and sees the check fail on
-that port by that amount.
+arrive at 700 ps, 19.0 ps after its budget at SS (681.0 ps in the way's
+hand-off SDC), and sees the check fail on that port by that amount
+(18.965 ps on run v3).
 
 .. list-table::
    :header-rows: 1
@@ -292,91 +298,91 @@ that port by that amount.
    * - ``mfib_way``
      - func
      - SS
-     - +47.9
-     - +36.7
+     - +63.3
+     - +18.5
      - 0.000
    * - ``mfib_way``
      - func
      - TT
-     - +172.4
-     - +25.6
+     - +167.8
+     - +17.1
      - 0.000
    * - ``mfib_way``
      - func
      - FF
-     - +217.6
-     - +15.7
+     - +215.0
+     - +13.6
      - 0.000
    * - ``mfib_way``
      - shift
      - SS
-     - +335.2
-     - +36.7
+     - +336.8
+     - +26.3
      - 0.000
    * - ``mfib_way``
      - shift
      - TT
-     - +519.4
-     - +25.6
-     - 0.001
+     - +522.3
+     - +22.1
+     - 0.000
    * - ``mfib_way``
      - shift
      - FF
-     - +627.3
-     - +16.8
+     - +615.2
+     - +15.4
      - 0.001
    * - ``mfib``
      - func
      - SS
-     - +112.6
-     - +42.0
+     - +116.4
+     - +33.8
      - 0.001
    * - ``mfib``
      - func
      - TT
-     - +214.7
-     - +27.1
+     - +218.8
+     - +22.1
      - 0.001
    * - ``mfib``
      - func
      - FF
-     - +269.7
-     - +14.8
-     - 0.001
-   * - ``mfib``
-     - shift
-     - SS
-     - +793.1
-     - +42.0
-     - 0.001
-   * - ``mfib``
-     - shift
-     - TT
-     - +886.4
-     - +27.1
-     - 0.001
-   * - ``mfib``
-     - shift
-     - FF
-     - +908.1
-     - +14.8
+     - +271.8
+     - +12.2
      - 0.000
+   * - ``mfib``
+     - shift
+     - SS
+     - +776.7
+     - +33.8
+     - 0.002
+   * - ``mfib``
+     - shift
+     - TT
+     - +854.9
+     - +22.1
+     - 0.001
+   * - ``mfib``
+     - shift
+     - FF
+     - +885.3
+     - +12.2
+     - 0.001
 
 The worst setup and hold slacks under the two constraints agree within
 0.001 ps at every level, mode and corner, and no port differs by more than
-0.001 ps. The worst setup path of the way in func at SS is the slot compare
-of a bucket register into ``near_res_data[24]``. At the top the worst
+0.002 ps. The worst setup path of the way in func at SS is the slot compare
+of a bucket register into ``near_res_data[25]``. At the top the worst
 functional setup path at SS runs from ``req_rpf_iif[5]`` into its capture
-register, and the worst hold path at every corner is the second stage of
-the core reset synchronizer.
+register, and the worst hold path at every corner is the scan link from the
+second stage of the core reset synchronizer to the first trie level.
 
 These are the flow's timing on its own SPEF, and not the sign-off's. The
-recorded runs give +54.5 ps of setup (SS) and +15.8 ps of hold (FF) in the
-way, and +112.8 ps and +13.9 ps at the top. The two differ for two
-reasons. The sign-off extracts its own parasitics from the final DEF.
-In shift, OpenROAD's timer drops the setup and hold checks on the ``D`` pin
-of a scan flip-flop where the kit conditions them on ``SE`` low, while the
-sign-off keeps them. The hand-off SDCs leave those internal paths as they
+whole sign-off runs on run v3 give +73.8 ps of setup (SS) and +11.1 ps of
+hold (FF) in the way, and +116.9 ps and +11.9 ps at the top. The two differ
+for two reasons. The sign-off extracts its own parasitics from the final
+DEF. In shift, OpenROAD's timer drops the setup and hold checks on the ``D``
+pin of a scan flip-flop where the kit conditions them on ``SE`` low, while
+the sign-off keeps them. The hand-off SDCs leave those internal paths as they
 were, so neither reason affects the comparison of the two constraints.
 
 What the views showed
@@ -402,44 +408,44 @@ within 6 ps of flat timing, some above it and some below.
      - Views at FF (ps)
      - Flat at FF (ps)
    * - key out, setup
-     - +259
-     - +256
-     - +640
-     - +638
+     - +365
+     - +362
+     - +686
+     - +684
    * - key out, hold
-     - +250
-     - +254
-     - +109
-     - +112
+     - +152
+     - +155
+     - +68
+     - +70
    * - result back, setup
-     - +292
-     - +297
-     - +635
-     - +638
+     - +273
+     - +278
+     - +623
+     - +626
    * - result back, hold
-     - +200
-     - +197
-     - +108
-     - +106
+     - +225
+     - +222
+     - +118
+     - +116
    * - far key forward, setup
-     - +382
-     - +385
-     - +636
-     - +641
+     - +423
+     - +425
+     - +668
+     - +672
    * - far result back, setup
-     - +243
-     - +248
-     - +610
-     - +613
+     - +276
+     - +281
+     - +623
+     - +626
 
-Flat timing gave +48 ps of setup slack (func, SS) and +15 ps of hold slack
-(FF). The setup path is the slot compare named above, inside ``u_way2``,
+Flat timing gave +63 ps of setup slack (func, SS) and +12 ps of hold slack
+(FF). The setup path is the slot compare named above, inside ``u_way1``,
 where the top's own timing sees only the way's view, and the way's own
-timing on the same SPEF gives it +47.9 ps. The hold path is the core reset
-synchronizer in the spine, which has +14.8 ps in the top's own timing. Flat
-timing therefore finds nothing that the way's own timing and its views did
-not show. The top's sign-off, which reads the way's views, gave +112.8 ps of
-setup and +13.9 ps of hold (signoff-4).
+timing on the same SPEF gives it +63.3 ps. The hold path is the scan link
+from the core reset synchronizer in the spine, which has +12.2 ps in the
+top's own timing. Flat timing therefore finds nothing that the way's own
+timing and its views did not show. The top's sign-off, which reads the way's
+views, gave +116.9 ps of setup and +11.9 ps of hold (run v3).
 
 Not checked
 -----------
@@ -448,5 +454,5 @@ The hand-off SDCs were not read by any timer other than OpenROAD's. The top's
 abstract and timing views were written and summarized, but no run reads
 them. The physical netlists were neither simulated nor compared with the GDS
 by LVS. The sensor's views stand for no real block. The package was built
-from the layouts of run all-2, and the sign-off was not run on them for this
-manual.
+from the layouts of run v3, on which the whole sign-off runs of both levels
+also ran, and their GDS sums equal those of the package.
