@@ -20,11 +20,10 @@ target named beside each figure produces it again.
    :alt: routed way partition, five memory columns with the band across them
 
 The pictures show the routed top and the routed way of run v3 at their own
-scales.
-``make readme-picture README_DEF=build/mfib/final.def`` draws the top, and
-``make way-readme-picture`` draws the way from its final DEF. In the way,
-the ten memories stand in two rows of five columns with the band between
-them, and the near edge (east as drawn) carries the key and result pins.
+scales. ``make readme-picture README_DEF=build/mfib/final.def`` draws the
+top, and ``make way-readme-picture`` draws the way from its final DEF. In
+the way, the ten memories stand in two rows of five columns with the band
+between them, and the near edge (east as drawn) carries the key and result pins.
 The channels between the memory columns are 24.894 um (A and B) and
 16.462 um (C, along the near edge).
 
@@ -174,8 +173,8 @@ transition of their tables (``build/handoff/views.txt``).
 The budgets of the request, result and APB ports count from the mean clock
 arrival at the block's registers. ``make clock-report`` times both levels
 flat and takes the mean over all 12,878 registers on ``clk``, those of the
-ways included. On run v3 it is 424.9 ps at SS and 261.6 ps at FF. The registers
-behind the ports stand close to that mean.
+ways included. On run v3 it is 424.9 ps at SS and 261.6 ps at FF. The
+registers behind the ports stand close to that mean.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +194,8 @@ behind the ports stand close to that mean.
 
 Inside each way the tree takes 185.9 to 186.2 ps at SS and 106.3 to 106.6 ps
 at FF from the way's clock pin to the mean of its 2,636 registers, which
-spread over 28.0 to 28.1 ps at SS and 15.4 ps at FF. The inner ways get their clock
-about 17 ps later than the outer ones.
+spread over 28.0 to 28.1 ps at SS and 15.4 ps at FF. The inner ways get
+their clock about 17 ps later than the outer ones.
 
 .. list-table::
    :header-rows: 1
