@@ -144,16 +144,17 @@ fixes, and rows D to G from the review of the way's budget change of release
        early budget is the smallest delay from a launching register's clock
        pin, less that bound and 10 ps (specification, Early budgets of the
        way).
-     - ``make clock-report`` (30 ps, seen to fail on a way clocked 20% late)
-       and ``make port-budgets`` from flat timing at FF
+     - ``make clock-report`` (30 ps; 23.5 ps worst in run v3, and seen to
+       fail at 34.3 ps on a way clocked 20% late) and ``make port-budgets``
+       from flat timing at FF (run v3)
    * - E
      - A way's outputs held only 0 ps could deliver into a neighbour built for
        a 15 ps early budget.
      - serious
      - Each output is held for the receiving input's budget plus the clock
        bound: ``far_key_`` 60 ps and ``near_res_`` 45 ps.
-     - the way's sign-off (output hold at every corner) and ``make
-       port-budgets`` at both ends of each way-to-way net
+     - the way's sign-off (output hold at every corner, run signoff-5) and
+       ``make port-budgets`` at both ends of each way-to-way net (run v3)
    * - F
      - Clocking the request registers early would take the same hold from the
        paths that they launch (``request_tag`` to the tag pipeline, the
@@ -162,8 +163,8 @@ fixes, and rows D to G from the review of the way's budget change of release
      - minor
      - Not done. The top's request inputs keep their hold cells, with their
        cause in the run record Hold cells.
-     - ``make hold-groups`` before and after the change, with the request
-       group and its cause
+     - ``make hold-groups`` before and after the change (runs release-1 and
+       v3), with the request group and its cause
    * - G
      - The run record Hold cells gave the sign-off's bound at port registers
        as 30 ps from the mean. It is the larger of 5% of the period and

@@ -60,7 +60,8 @@ outer ways' keys could come as early as 44 ps, and the key budget is 30 ps.
 The clock report at FF and SS on the release 1.0 layouts gave at most
 21.8 ps across a boundary, so the bound of 30 ps holds with 8 ps to spare;
 ``make test-clock-report`` makes it fail on u_way1's cells 20% slow on late
-paths (34.0 ps between u_way0 and u_way1, which 45 ps passes).
+paths (34.0 ps between u_way0 and u_way1 on the release 1.0 layouts and
+34.3 ps on those of release 1.1, which 45 ps passes).
 
 Builds
 ------
@@ -286,36 +287,49 @@ cells); their count follows the top's tree, whose request registers stood
      - +54.5 ps
      - +73.8 ps
      - +112.8 ps
-     - TOP_SETUP
+     - +116.9 ps
    * - hold slack, FF
      - +15.8 ps
      - +11.1 ps
      - +13.9 ps
-     - TOP_HOLD
+     - +11.9 ps
    * - power at TT on the workload
      - 63.43 mW
      - 63.46 mW
      - 288.34 mW
-     - TOP_POWER
+     - 288.29 mW
    * - cell area
      - 1,848.5 um2
      - 1,836.1 um2
      - 1,986.67 um2
-     - TOP_AREA
+     - 1,973.7 um2
    * - wire length
      - 278,378 um
      - 277,849 um
      - 362,269 um
-     - TOP_WIRE
+     - 360,868 um
    * - utilization
      - 53.94%
      - 53.90%
      -
      -
+   * - static drop, VDD and VSS
+     - 0.40%, 0.25%
+     - 0.40%, 0.27%
+     - 0.70%, 0.48%
+     - 1.06%, 0.48%
 
-The way's hold slack fell from 15.8 to 11.1 ps because its port paths are
-now repaired to 5 ps over their budgets; flat timing, in which the ports are
-no check of their own, gives +12 ps worst hold at FF.
+Both whole runs on build v3 ended in SIGNOFF PASS (way 29 checks, top 30
+with levels, goals and record). The way's hold slack fell from 15.8 to
+11.1 ps because its port paths are now repaired to 5 ps over their budgets.
+Flat timing, in which the ports are no check of their own, gives +12 ps
+worst hold at FF and +63 ps worst setup at SS.
+
+The top's VDD drop rose from 0.70% to 1.06% (limit 1.5%). Its worst point
+moved from an SRAM clock buffer at x = 474 um to another at x = 548 um, both
+on the north edge, where the SRAM clock buffers, their tree buffer and a
+hold cell stand in a short row by the trie memories. The cause was not
+looked into further, since the limit holds.
 
 Not tried: sizing the way's output drivers into delay cells in place of a
 driver and a hold cell, and a bound that is looser in the direction in which
