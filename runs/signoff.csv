@@ -3,33 +3,33 @@ mfib,bench_latency_cycles,13
 mfib,bench_mpps,500
 mfib,bench_traffic_end_ns,35096
 mfib,bench_traffic_start_ns,19084
-mfib,cell_area_um2,1986.67
+mfib,cell_area_um2,1973.74
 mfib,core_area_um2,148365
 mfib,die_area_um2,224042
 mfib,excepted_endpoints,1440
 mfib,exceptions,23
-mfib,hold_slack_ns,0.013879
+mfib,hold_slack_ns,0.011858
 mfib,max_delays_ns,11
 mfib,period_ns,1
-mfib,power_mw,288.336
-mfib,setup_slack_ns,0.112791
+mfib,power_mw,288.292
+mfib,setup_slack_ns,0.116913
 mfib,synth_cells,6991
 mfib,timed_endpoints,14966
-mfib,wire_length_um,362269
+mfib,wire_length_um,360868
 mfib_way,bench_latency_cycles,13
 mfib_way,bench_mpps,500
 mfib_way,bench_traffic_end_ns,35096
 mfib_way,bench_traffic_start_ns,19084
-mfib_way,cell_area_um2,1848.5
+mfib_way,cell_area_um2,1836.15
 mfib_way,core_area_um2,29697.3
 mfib_way,die_area_um2,29778.2
 mfib_way,excepted_endpoints,400
 mfib_way,exceptions,7
-mfib_way,hold_slack_ns,0.015755
+mfib_way,hold_slack_ns,0.011113
 mfib_way,max_delays_ns,1
 mfib_way,period_ns,1
-mfib_way,power_mw,63.4299
-mfib_way,setup_slack_ns,0.054509
+mfib_way,power_mw,63.4556
+mfib_way,setup_slack_ns,0.073755
 mfib_way,synth_cells,7099
 mfib_way,timed_endpoints,13969
-mfib_way,wire_length_um,278378
+mfib_way,wire_length_um,277849
