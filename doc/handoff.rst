@@ -11,7 +11,8 @@ SHA-256 sum in ``build/handoff/SHA256SUMS``. The outline, pins, clocks and
 power of the levels are given in *Integration notes*.
 
 Figures in this manual come from the layouts of run v3 (commit 0e35677),
-from which ``make handoff`` built the package. The whole sign-off runs of
+from which ``make handoff`` built the package. The release build of release
+1.1 gives the same layouts (run record Release 1.1). The whole sign-off runs of
 the way and the top on these layouts passed and give the sign-off's own
 figures. The targets named beside each figure produce it again.
 

@@ -8,7 +8,8 @@ takes the results. It is delivered as a hardened block that contains the four
 way partitions (``mfib_way``) and the sensor, with the views listed in
 *Hand-off package*. What each port does is given in *Interface*.
 
-Figures in this manual come from the layouts of run v3 (commit 0e35677).
+Figures in this manual come from the layouts of run v3 (commit 0e35677),
+which the release build of release 1.1 gives again (run record Release 1.1).
 The whole sign-off runs of the way and the top on these layouts passed, and
 they give power, static drop and the sign-off's own slack and skew. The
 target named beside each figure produces it again.

@@ -65,3 +65,5 @@ v2,mfib,6_final,,,,,0,224042,995 hold cells; make port-budgets missed 3 budgets 
 v3,mfib,6_final,0.115,0.000,0.012,,0,224042,the top's setup repair holds 35 way pins to their budgets: make port-budgets and make clock-report pass in both modes; 998 hold cells
 signoff-5,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,make signoff from an empty build folder at ae1c1c8 with --record: SIGNOFF PASS; DEF and GDS equal to v2 and v3; drop VDD 0.40% VSS 0.27%; 63.46 mW
 signoff-6,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same make signoff (exit 0 in 34 min): SIGNOFF PASS with levels and the die-area goal; drop VDD 1.06% VSS 0.48% VDD_SENS 0.24%; 288.29 mW; make checks with port budgets passed
+release-2,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,release 1.1 from a fresh clone of 60b0dbc and an empty build folder: whole run and --release run SIGNOFF PASS with record 19 of 19; DEF and GDS equal to signoff-5
+release-2,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: whole run and --release run SIGNOFF PASS with levels the die-area goal and record; make signoff exit 0 in 36 min; make handoff complete and equal to build v3's
