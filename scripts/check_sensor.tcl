@@ -2,7 +2,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common.tcl
 source $root/flow/mfib/setup.tcl
 
-set config $root/signoff/mfib.toml
+set config $root/signoff/parts/mfib_top.toml
 set signoff_dir $::env(SIGNOFF_DIR)
 foreach file [list $results_dir/6_final.odb $results_dir/final.spef $config] {
   if {![file exists $file]} {

@@ -101,3 +101,13 @@ test-hold-groups:
 	  echo "hold_groups passed without the tree stage's DEF"; exit 1; \
 	fi
 	grep -q 'hold_groups: missing $(test_dir)/no_such_stage.def' $(test_dir)/hold_groups_missing.log
+
+# slack at the registers that the ECO changes, on a routed top, one session
+# a corner: ECO_CONES_TOP=build/mfib measures release 1.1 before the ECO
+ECO_CONES_TOP ?= build/mfib_eco1
+.PHONY: eco-cones eco-cones-ss eco-cones-ff
+eco-cones: eco-cones-ss eco-cones-ff
+
+eco-cones-ss eco-cones-ff: eco-cones-%: $(ECO_CONES_TOP)/6_final.odb $(ECO_CONES_TOP)/final.spef
+	$(call layout,$(top_env) RESULTS_DIR=$(ECO_CONES_TOP) REPORTS_DIR=$(checks_dir)/$(notdir $(ECO_CONES_TOP)) \
+	  CORNER=$(call upper,$*),scripts/eco_cones.tcl,$(checks_dir)/$(notdir $(ECO_CONES_TOP))/eco_cones_$*.log)

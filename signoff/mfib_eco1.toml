@@ -1,0 +1,44 @@
+include = ["signoff/mfib_eco1.limits.toml", "signoff/parts/mfib_top.toml"]
+design = "designs/mfib_eco1.json"
+
+# the patched copy's synthesis is the reference, and the layout is the
+# ECO's on the routed top of release 1.1
+[files]
+synth = "build/eco/synth/mfib/synth.v"
+def = "build/mfib_eco1/final.def"
+gds = "build/mfib_eco1/final.gds"
+
+[frozen]
+start = "build/mfib/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+except = []
+reason = "the ECO changes the next state of the first reverse-path match register of the tag pipeline and of the priority stage's two reverse-path registers, and nothing else"
+
+# The logic difference is two terms. The no-route term takes two AND4, a
+# NAND2 and an AND2 at the first match register. The displaced-result term
+# takes four NAND2 over the flag registers and an AND2 at each of the two
+# priority registers. Ten cells are added, and none is removed, resized or
+# moved.
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The ten new nets and the sixteen that gain or lose a pin (eight request
+# interface bits, five flag registers, three old D inputs) are 26. The router
+# may move up to two neighbours for each where their wires cross the new
+# pins' access, which allows 52 more.
+[[goal]]
+figure = "nets_rerouted"
+max = 78
