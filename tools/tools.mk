@@ -44,4 +44,12 @@ build/synth/%/synth.v: $(SYNTH_SCRIPT) constraints/%_io.sdc constraints/%_func.s
 	mkdir -p $(@D)
 	TMPDIR=/tmp $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) $* $(@D) > $(@D)/synth.log 2>&1
 
+# make build/eco/synth/LEVEL/synth.v synthesizes the ECO's patched copy of the
+# sources with the same script and settings, run from the copy's root
+build/eco/synth/%/synth.v: $(SYNTH_SCRIPT) build/eco/src/applied.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cd build/eco/src && TMPDIR=/tmp $(SYNTH) --run-record $(CURDIR)/$(@D)/run.json $(CURDIR)/$(SYNTH_SCRIPT) $* \
+	  $(CURDIR)/$(@D) > $(CURDIR)/$(@D)/synth.log 2>&1
+
 include tools/equiv.mk
