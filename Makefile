@@ -279,3 +279,71 @@ signoff-top: signoff-way $(top)/final.gds
 
 # hand-off package of the partition and the top
 include scripts/handoff.mk
+
+# release 1.2: functional ECO of the reverse-path check on the routed top
+# The patches in eco/ change a copy of the sources in the build folder, and
+# the ECO's synthesis reads that copy. A patch that no longer applies
+# exactly, with no offset of context, stops make.
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SRC ?= build/eco/src
+eco_copied := rtl tb model views constraints
+
+$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(foreach dir,$(eco_copied),$(wildcard $(dir)/*))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(eco_copied) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -F 0 --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done | tee $@.log
+	mv $@.log $@
+
+.PHONY: eco-source test-eco-source
+eco-source: $(ECO_SRC)/applied.txt
+
+# a patch whose context the sources no longer hold must stop the copy
+test-eco-source:
+	mkdir -p build/eco
+	if $(MAKE) --no-print-directory eco-source ECO_SRC=build/eco/stale ECO_PATCHES=tests/cases/stale_rpf_check.patch \
+	  > build/eco/stale.log 2>&1; then \
+	  echo "eco-source applied a patch whose context has changed"; exit 1; \
+	fi
+	grep -q "Hunk #[0-9]* FAILED" build/eco/stale.log
+	test ! -e build/eco/stale/applied.txt
+
+# the ECO on the routed top of release 1.1, then the top's final stage on
+# its result
+eco_top := build/mfib_eco1
+eco_env = $(top_env) RESULTS_DIR=$(eco_top) REPORTS_DIR=$(eco_top)/reports ECO_START=$(top)/6_final.odb
+
+.PHONY: eco eco-final test-eco-query
+eco: $(eco_top)/final.gds
+eco-final: $(eco_top)/6_final.odb
+
+$(eco_top)/5_route.sum: $(top_late) flow/eco.tcl flow/mfib_eco1/eco.tcl $(top)/6_final.odb
+$(eco_top)/5_route.odb: $(eco_top)/5_route.sum
+	$(call layout,$(eco_env),flow/mfib_eco1/eco.tcl,$(eco_top)/logs/5_eco.log)
+
+$(eco_top)/power_sources.txt $(eco_top)/scan_chains.txt: $(eco_top)/%: $(top)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(eco_top)/6_final.sum: $(top_late) flow/mfib/final.tcl $(eco_top)/5_route.odb $(eco_top)/power_sources.txt
+$(eco_top)/6_final.odb $(eco_top)/final.def $(eco_top)/final.v $(eco_top)/final.spef &: $(eco_top)/6_final.sum
+	$(call layout,$(eco_env),flow/mfib/final.tcl,$(eco_top)/logs/6_final.log)
+
+$(eco_top)/final.gds: scripts/stream_gds.py $(eco_top)/final.def $(top_way_gds)
+	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(eco_top)/final.def $@ \
+	  --lef $(abspath $(top_lefs)) --gds $(way_gds_cells) $(top_way_gds) --empty '$(top_empty)' 2>&1 | tee $(eco_top)/logs/stream_gds.log
+
+# the ECO must stop when a register that it looks for is not found
+eco_test_dir := build/eco/tests
+test-eco-query: $(top)/6_final.odb
+	mkdir -p $(eco_test_dir)
+	ECO_START=$(top)/6_final.odb RENAMED_DB=$(eco_test_dir)/renamed.odb $(PNR) $(PNR_FLAGS) tests/eco_renamed.tcl \
+	  > $(eco_test_dir)/renamed.log 2>&1
+	if $(call layout,$(eco_env) RESULTS_DIR=$(eco_test_dir)/renamed REPORTS_DIR=$(eco_test_dir)/renamed \
+	  ECO_START=$(eco_test_dir)/renamed.odb,flow/mfib_eco1/eco.tcl,$(eco_test_dir)/eco_renamed.log); then \
+	  echo "the ECO ran on a top whose priority reverse-path register has another name"; exit 1; \
+	fi
+	grep -q 'eco: 0 registers match u_result.priority_rpf\*, not one' $(eco_test_dir)/eco_renamed.log
+	test ! -e $(eco_test_dir)/renamed/5_route.odb
