@@ -11,8 +11,8 @@ gds = "build/mfib_eco1/final.gds"
 [frozen]
 start = "build/mfib/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = []
-reason = "the ECO changes the next state of the first reverse-path match register of the tag pipeline and of the priority stage's two reverse-path registers, and nothing else"
+except = ["u_tag_shift.g_stage[2].g_check.rpf_match", "u_result.priority_rpf", "u_result.priority_bitmap"]
+reason = "the ECO changes the next state of exactly these registers: the first reverse-path match of the tag pipeline takes the no-route term, and the priority stage's two reverse-path registers take the displaced-result term"
 
 # The logic difference is two terms. The no-route term takes two AND4, a
 # NAND2 and an AND2 at the first match register. The displaced-result term

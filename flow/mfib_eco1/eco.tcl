@@ -93,25 +93,26 @@ set loads [list $match_register eco_match $rpf_register eco_priority_rpf $bitmap
 global_route -start_incremental
 
 # new cells and nets
-# Each gate drives a net of its own name. The new cells are of the LVT
-# flavour, like most of the spine's logic.
+# Each gate drives the net named in the list, and the cell takes that name
+# with _gate added, since a netlist can't give a cell and a net one name.
+# The new cells are of the LVT flavour, like most of the spine's logic.
 set names {}
 foreach {name kind pins} $gates {
   set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_L]
   if {$master eq "NULL"} {
     error "eco: no master ${kind}_ASAP7_75t_L"
   }
-  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+  if {[$block findInst ${name}_gate] ne "NULL" || [$block findNet $name] ne "NULL"} {
     error "eco: $name is already in the design"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_gate]
   set net [odb::dbNet_create $block $name]
   $net setSigType SIGNAL
   [$inst findITerm Y] connect $net
   lappend names $name
 }
 foreach {name kind pins} $gates {
-  set inst [$block findInst $name]
+  set inst [$block findInst ${name}_gate]
   foreach {pin source} $pins {
     if {$source in $names} {
       set source [$block findNet $source]
@@ -220,7 +221,7 @@ proc nearest_free_site {width target_x target_y} {
 # cell stays where it is.
 set removed {}
 foreach name $names {
-  set inst [$block findInst $name]
+  set inst [$block findInst ${name}_gate]
   set sum_x 0
   set sum_y 0
   set count 0
@@ -260,7 +261,7 @@ foreach name $names {
     }
   }
   dict set spacers $y $kept
-  puts $cell_log [format "added %s %s at (%.3f, %.3f) %s" $name [[$inst getMaster] getName] \
+  puts $cell_log [format "added %s %s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
     [microns $x] [microns $y] $orient]
 }
 foreach spacer $removed {
@@ -284,7 +285,7 @@ global_connect
 # routing
 # Only the nets of the new cells lose their wires and are routed again,
 # with every other cell held in place.
-eco_place_and_route $names {} $reports_dir/eco_drc.rpt
+eco_place_and_route [lmap name $names {string cat $name _gate}] {} $reports_dir/eco_drc.rpt
 
 # timing
 # The routed change is extracted and timed at both corners. A path that
