@@ -21,6 +21,10 @@ SENSOR_LIB ?= views/tvsense_ss.lib
 
 way := build/mfib_way
 top := build/mfib
+eco_top := build/mfib_eco1
+
+# Since release 1.2 the checks and the hand-off package take the ECO's top.
+release_top := $(eco_top)
 corners := ss tt ff
 way_views := $(way)/views/mfib_way.lef $(foreach corner,$(corners),$(way)/views/mfib_way_$(corner).lib)
 
@@ -65,6 +69,8 @@ top_env = RESULTS_DIR=$(top) REPORTS_DIR=$(top)/reports \
   ADDITIONAL_LEFS="$(way)/views/mfib_way.lef $(SENSOR_LEF)" \
   ADDITIONAL_LIBS="$(way)/views/mfib_way_ss.lib $(SENSOR_LIB)" \
   CTS_ARGS="$(PNR_CTS_ARGS)" REPAIR_DESIGN_ARGS="$(PNR_REPAIR_DESIGN_ARGS)"
+
+release_top_env = $(top_env) RESULTS_DIR=$(release_top) REPORTS_DIR=$(release_top)/reports
 
 # $(call layout,ENVIRONMENT,SCRIPT,LOG)
 layout = mkdir -p $(dir $(3)) && env $(1) $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(3)
@@ -264,10 +270,11 @@ way-readme-picture:
 	  IMAGE_FILE=doc/images/mfib_way_layout.png MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tail -1
 
-# sign-off of every level from the sources, the way first, then the project's
-# own checks; a failure of either stops here and is the next work
-.PHONY: signoff signoff-way signoff-top
-signoff: signoff-way signoff-top scan-sim xprop-sim checks
+# sign-off of every level from the sources, the way first, then the top of
+# release 1.1 and the ECO's top, then the project's own checks on the ECO's
+# top; a failure of either stops here and is the next work
+.PHONY: signoff signoff-way signoff-top signoff-eco
+signoff: signoff-way signoff-top signoff-eco scan-sim xprop-sim scan-eco-sim xprop-eco-sim checks
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -276,6 +283,9 @@ signoff-way: $(way)/final.gds $(way_views)
 
 signoff-top: signoff-way $(top)/final.gds
 	signoff run signoff/mfib.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
+
+signoff-eco: signoff-way $(eco_top)/final.gds build/eco/synth/mfib/synth.v
+	signoff run signoff/mfib_eco1.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
 
 # hand-off package of the partition and the top
 include scripts/handoff.mk
@@ -312,7 +322,6 @@ test-eco-source:
 
 # the ECO on the routed top of release 1.1, then the top's final stage on
 # its result
-eco_top := build/mfib_eco1
 eco_env = $(top_env) RESULTS_DIR=$(eco_top) REPORTS_DIR=$(eco_top)/reports ECO_START=$(top)/6_final.odb
 
 .PHONY: eco eco-final test-eco-query
@@ -331,6 +340,20 @@ $(eco_top)/6_final.sum: $(top_late) flow/mfib/final.tcl $(eco_top)/5_route.odb $
 $(eco_top)/6_final.odb $(eco_top)/final.def $(eco_top)/final.v $(eco_top)/final.spef &: $(eco_top)/6_final.sum
 	$(call layout,$(eco_env),flow/mfib/final.tcl,$(eco_top)/logs/6_final.log)
 
+# hand-off views of the ECO's top, each corner in a session of its own
+eco_views := $(eco_top)/views/mfib.lef $(foreach corner,$(corners),$(eco_top)/views/mfib_$(corner).lib)
+.PHONY: eco-views
+eco-views: $(eco_views)
+
+$(eco_top)/views/mfib.sum: $(top_late) flow/mfib/abstract.tcl $(eco_top)/6_final.odb
+$(eco_top)/views/mfib.lef: $(eco_top)/views/mfib.sum
+	$(call layout,$(eco_env),flow/mfib/abstract.tcl,$(eco_top)/logs/abstract.log)
+
+$(foreach corner,$(corners),$(eco_top)/views/mfib_$(corner).sum): $(top_late) \
+  $(SENSOR_LIB:_ss.lib=_tt.lib) flow/mfib/timing_model.tcl $(eco_top)/6_final.odb $(eco_top)/final.spef
+$(eco_top)/views/mfib_%.lib: $(eco_top)/views/mfib_%.sum
+	$(call layout,$(eco_env) SDC_FILE="$(TOP_VIEW_SDC)" CORNER=$*,flow/mfib/timing_model.tcl,$(eco_top)/logs/timing_model_$*.log)
+
 $(eco_top)/final.gds: scripts/stream_gds.py $(eco_top)/final.def $(top_way_gds)
 	$(PYTHON_EXE) scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(eco_top)/final.def $@ \
 	  --lef $(abspath $(top_lefs)) --gds $(way_gds_cells) $(top_way_gds) --empty '$(top_empty)' 2>&1 | tee $(eco_top)/logs/stream_gds.log
@@ -347,3 +370,11 @@ test-eco-query: $(top)/6_final.odb
 	fi
 	grep -q 'eco: 0 registers match u_result.priority_rpf\*, not one' $(eco_test_dir)/eco_renamed.log
 	test ! -e $(eco_test_dir)/renamed/5_route.odb
+
+# the cones of the changed registers in the synthesis of release 1.1 and in
+# that of the patched copy
+eco_registers := u_tag_shift.g_stage[2].g_check.rpf_match* u_result.priority_rpf* u_result.priority_bitmap*
+.PHONY: eco-difference
+eco-difference: scripts/logic_difference.py build/synth/mfib/synth.v build/eco/synth/mfib/synth.v
+	$(PYTHON_EXE) scripts/logic_difference.py build/synth/mfib/synth.v build/eco/synth/mfib/synth.v \
+	  $(foreach register,$(eco_registers),--register '$(register)') | tee build/eco/logic_difference.txt

@@ -1,6 +1,6 @@
 checks_dir := build/checks
 flat_dir := build/flat
-SIGNOFF_TOP_DIR ?= build/signoff/mfib
+SIGNOFF_TOP_DIR ?= build/signoff/mfib_eco1
 
 .PHONY: checks check-targets check-way-targets check-top-targets check-sensor flat-timing clock-report
 .PHONY: hold-groups hold-way-groups hold-top-groups
@@ -17,18 +17,18 @@ check-targets: check-way-targets check-top-targets
 check-way-targets: $(way)/6_final.odb
 	$(call layout,$(way_env) LEVEL=mfib_way REPORTS_DIR=$(checks_dir)/mfib_way,scripts/check_targets.tcl,$(checks_dir)/mfib_way/check_targets.log)
 
-check-top-targets: $(top)/6_final.odb check-way-targets
-	$(call layout,$(top_env) LEVEL=mfib REPORTS_DIR=$(checks_dir)/mfib WAY_CELLS=$(way_cells),scripts/check_targets.tcl,$(checks_dir)/mfib/check_targets.log)
+check-top-targets: $(release_top)/6_final.odb check-way-targets
+	$(call layout,$(release_top_env) LEVEL=mfib REPORTS_DIR=$(checks_dir)/mfib WAY_CELLS=$(way_cells),scripts/check_targets.tcl,$(checks_dir)/mfib/check_targets.log)
 
 # keep-out, supply and interface of the sensor at the routed top, with the
 # drop taken from the last sign-off run of the top
-check-sensor: $(top)/6_final.odb $(top)/final.spef
-	$(call layout,$(top_env) REPORTS_DIR=$(checks_dir)/mfib SIGNOFF_DIR=$(SIGNOFF_TOP_DIR),scripts/check_sensor.tcl,$(checks_dir)/mfib/check_sensor.log)
+check-sensor: $(release_top)/6_final.odb $(release_top)/final.spef
+	$(call layout,$(release_top_env) REPORTS_DIR=$(checks_dir)/mfib SIGNOFF_DIR=$(SIGNOFF_TOP_DIR),scripts/check_sensor.tcl,$(checks_dir)/mfib/check_sensor.log)
 
 # flat timing over both levels, one session for each mode and corner
 flat_sessions := func-ss func-tt func-ff shift-ss shift-tt shift-ff
-flat_inputs := $(top)/final.v $(top)/final.spef $(way)/final.v $(way)/final.spef
-flat_env = TOP_RESULTS=$(top) WAY_RESULTS=$(way) RESULTS_DIR=$(flat_dir)
+flat_inputs := $(release_top)/final.v $(release_top)/final.spef $(way)/final.v $(way)/final.spef
+flat_env = TOP_RESULTS=$(release_top) WAY_RESULTS=$(way) RESULTS_DIR=$(flat_dir)
 session_env = MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1)))
 
 .PHONY: $(addprefix flat-timing-,$(flat_sessions))
@@ -52,8 +52,8 @@ hold-way-groups: $(way)/6_final.odb
 	$(call layout,$(way_env) LEVEL=mfib_way LAYOUT=$(way)/6_final.odb TREE_DEF=$(way)/4_cts.def \
 	  REPORT_FILE=$(checks_dir)/mfib_way/hold_groups.txt,scripts/hold_groups.tcl,$(checks_dir)/mfib_way/hold_groups.log)
 
-hold-top-groups: $(top)/6_final.odb
-	$(call layout,$(top_env) LEVEL=mfib LAYOUT=$(top)/6_final.odb TREE_DEF=$(top)/4_cts.def \
+hold-top-groups: $(release_top)/6_final.odb
+	$(call layout,$(release_top_env) LEVEL=mfib LAYOUT=$(release_top)/6_final.odb TREE_DEF=$(top)/4_cts.def \
 	  REPORT_FILE=$(checks_dir)/mfib/hold_groups.txt,scripts/hold_groups.tcl,$(checks_dir)/mfib/hold_groups.log)
 
 # known faults
@@ -61,13 +61,13 @@ hold-top-groups: $(top)/6_final.odb
 test_dir := $(checks_dir)/tests
 
 test-check-targets:
-	if $(call layout,$(top_env) LEVEL=mfib REPORTS_DIR=$(test_dir) WAY_CELLS=tests/cases/mfib_way_slvt_cells.txt,scripts/check_targets.tcl,$(test_dir)/check_targets.log); then \
+	if $(call layout,$(release_top_env) LEVEL=mfib REPORTS_DIR=$(test_dir) WAY_CELLS=tests/cases/mfib_way_slvt_cells.txt,scripts/check_targets.tcl,$(test_dir)/check_targets.log); then \
 	  echo "check_targets passed a way that is nine tenths SLVT"; exit 1; \
 	fi
 	grep -q 'MISS engine SLVT share' $(test_dir)/check_targets.log
 
 test-check-sensor:
-	if $(call layout,$(top_env) REPORTS_DIR=$(test_dir) SIGNOFF_DIR=tests/cases/sensor_drop,scripts/check_sensor.tcl,$(test_dir)/check_sensor.log); then \
+	if $(call layout,$(release_top_env) REPORTS_DIR=$(test_dir) SIGNOFF_DIR=tests/cases/sensor_drop,scripts/check_sensor.tcl,$(test_dir)/check_sensor.log); then \
 	  echo "check_sensor passed a 1.4% drop on VDD_SENS"; exit 1; \
 	fi
 	grep -q 'MISS VDD_SENS static drop (1.4' $(test_dir)/check_sensor.log
@@ -109,5 +109,5 @@ ECO_CONES_TOP ?= build/mfib_eco1
 eco-cones: eco-cones-ss eco-cones-ff
 
 eco-cones-ss eco-cones-ff: eco-cones-%: $(ECO_CONES_TOP)/6_final.odb $(ECO_CONES_TOP)/final.spef
-	$(call layout,$(top_env) RESULTS_DIR=$(ECO_CONES_TOP) REPORTS_DIR=$(checks_dir)/$(notdir $(ECO_CONES_TOP)) \
+	$(call layout,$(release_top_env) RESULTS_DIR=$(ECO_CONES_TOP) REPORTS_DIR=$(checks_dir)/$(notdir $(ECO_CONES_TOP)) \
 	  CORNER=$(call upper,$*),scripts/eco_cones.tcl,$(checks_dir)/$(notdir $(ECO_CONES_TOP))/eco_cones_$*.log)

@@ -13,10 +13,10 @@ level_timing = mkdir -p $(dir $(3)) && env RESULTS_DIR=$(handoff_log) REPORTS_DI
   openroad -no_init -no_splash -exit $(2) > $(3) 2>&1 || { tail -n 5 $(3); exit 1; }
 
 level_env_mfib_way = LEVEL=mfib_way LEVEL_RESULTS=$(way)
-level_env_mfib = LEVEL=mfib LEVEL_RESULTS=$(top) ADDITIONAL_LEFS="$(way)/views/mfib_way.lef $(SENSOR_LEF)" \
+level_env_mfib = LEVEL=mfib LEVEL_RESULTS=$(release_top) ADDITIONAL_LEFS="$(way)/views/mfib_way.lef $(SENSOR_LEF)" \
   ADDITIONAL_LIBS="$(way)/views/mfib_way_ss.lib $(SENSOR_LIB)"
 level_inputs_mfib_way = $(way)/final.v $(way)/final.spef
-level_inputs_mfib = $(top)/final.v $(top)/final.spef $(way_views) $(foreach corner,$(corners),views/tvsense_$(corner).lib)
+level_inputs_mfib = $(release_top)/final.v $(release_top)/final.spef $(way_views) $(foreach corner,$(corners),views/tvsense_$(corner).lib)
 timing_scripts := scripts/level_timing.tcl flow/common.tcl
 mode_sdc = constraints/$(1)_io.sdc constraints/$(1)_$(2).sdc
 
@@ -78,7 +78,7 @@ $(handoff_dir)/mfib_way/mfib_way_budget_%.sdc: scripts/handoff_sdc.tcl $(timing_
 
 # netlists with fill, taps and decaps and their supply pins
 $(handoff_dir)/mfib_way/mfib_way_physical.v: $(way)/6_final.odb
-$(handoff_dir)/mfib/mfib_physical.v: $(top)/6_final.odb
+$(handoff_dir)/mfib/mfib_physical.v: $(release_top)/6_final.odb
 $(handoff_dir)/mfib_way/mfib_way_physical.v $(handoff_dir)/mfib/mfib_physical.v: scripts/handoff_netlist.tcl
 	mkdir -p $(@D) $(handoff_log)
 	ODB_FILE=$(filter %.odb,$^) NETLIST_FILE=$@ $(PNR) $(PNR_FLAGS) scripts/handoff_netlist.tcl > $(handoff_log)/$(notdir $(@:.v=.log)) 2>&1
@@ -98,12 +98,12 @@ handoff_copies := \
   mfib_way/mfib_way.lef=$(way)/views/mfib_way.lef \
   mfib_way/mfib_way_scan_chains.txt=$(way)/scan_chains.txt \
   $(foreach corner,$(corners),mfib_way/mfib_way_$(corner).lib=$(way)/views/mfib_way_$(corner).lib) \
-  mfib/mfib.gds=$(top)/final.gds \
-  mfib/mfib.v=$(top)/final.v \
-  mfib/mfib.spef=$(top)/final.spef \
-  mfib/mfib.lef=$(top)/views/mfib.lef \
-  mfib/mfib_scan_chains.txt=$(top)/scan_chains.txt \
-  $(foreach corner,$(corners),mfib/mfib_$(corner).lib=$(top)/views/mfib_$(corner).lib) \
+  mfib/mfib.gds=$(release_top)/final.gds \
+  mfib/mfib.v=$(release_top)/final.v \
+  mfib/mfib.spef=$(release_top)/final.spef \
+  mfib/mfib.lef=$(release_top)/views/mfib.lef \
+  mfib/mfib_scan_chains.txt=$(release_top)/scan_chains.txt \
+  $(foreach corner,$(corners),mfib/mfib_$(corner).lib=$(release_top)/views/mfib_$(corner).lib) \
   tvsense/tvsense.lef=$(SENSOR_LEF) \
   $(foreach corner,$(corners),tvsense/tvsense_$(corner).lib=views/tvsense_$(corner).lib) \
   tvsense/tvsense.sv=model/tvsense.sv
@@ -113,9 +113,9 @@ $(foreach pair,$(handoff_copies),$(eval $(call copy_rule,$(handoff_dir)/$(word 1
 # places its blocks, for the documents
 handoff_lefs := $(handoff_dir)/mfib_way/mfib_way.lef $(handoff_dir)/mfib/mfib.lef $(handoff_dir)/tvsense/tvsense.lef
 handoff_libs := $(foreach level,mfib_way mfib,$(foreach corner,$(corners),$(handoff_dir)/$(level)/$(level)_$(corner).lib))
-$(handoff_dir)/views.txt: scripts/handoff_views.py $(handoff_lefs) $(handoff_libs) $(top)/final.def
+$(handoff_dir)/views.txt: scripts/handoff_views.py $(handoff_lefs) $(handoff_libs) $(release_top)/final.def
 	$(PYTHON_EXE) scripts/handoff_views.py --lef $(handoff_lefs) --lib $(handoff_libs) \
-	  --def $(top)/final.def --blocks mfib_way tvsense > $@
+	  --def $(release_top)/final.def --blocks mfib_way tvsense > $@
 
 handoff_files := $(addprefix $(handoff_dir)/,$(foreach pair,$(handoff_copies),$(word 1,$(subst =, ,$(pair))))) \
   $(handoff_dir)/mfib_way/mfib_way_physical.v $(handoff_dir)/mfib/mfib_physical.v \
@@ -163,8 +163,8 @@ view_corners := ss tt ff
 view_crossings := $(foreach corner,$(view_corners),$(flat_dir)/view_crossings_func_$(corner).txt)
 
 $(view_crossings): $(flat_dir)/view_crossings_func_%.txt: scripts/view_crossings.tcl scripts/crossings.tcl \
-  $(top)/6_final.odb $(top)/final.spef $(way_views)
-	$(call layout,$(top_env) REPORTS_DIR=$(flat_dir) MODE=func CORNER=$*,scripts/view_crossings.tcl,$(flat_dir)/view_crossings_func_$*.log) > /dev/null
+  $(release_top)/6_final.odb $(release_top)/final.spef $(way_views)
+	$(call layout,$(release_top_env) REPORTS_DIR=$(flat_dir) MODE=func CORNER=$*,scripts/view_crossings.tcl,$(flat_dir)/view_crossings_func_$*.log) > /dev/null
 
 .PHONY: view-crossings
 view-crossings: scripts/compare_crossings.py $(view_crossings) flat-timing

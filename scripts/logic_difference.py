@@ -2,7 +2,6 @@
 """Compare the fan-in cones of registers in two synthesized netlists."""
 import argparse
 import collections
-import fnmatch
 import re
 import sys
 
@@ -29,6 +28,11 @@ def read_netlist(path):
             elif line.strip() == ');':
                 current = None
     return cells
+
+
+def matcher(pattern):
+    """A name pattern in which * is the only wildcard."""
+    return re.compile('.*'.join(re.escape(part) for part in pattern.split('*')) + '$')
 
 
 def is_register(cell):
@@ -68,7 +72,7 @@ def main():
     union_before = set()
     union_after = set()
     for pattern in args.register:
-        names = sorted(name for name in after if fnmatch.fnmatchcase(name, pattern) and is_register(after[name]))
+        names = sorted(name for name in after if matcher(pattern).match(name) and is_register(after[name]))
         if not names or any(name not in before for name in names):
             sys.exit(f'logic_difference: register {pattern} is missing from a netlist')
         for name in names:

@@ -103,3 +103,17 @@ test-xprop-sim: $(cell_models) $(way)/3_place.odb
 	  echo "the four-state test passed a way whose near_res_hit register never loads"; exit 1; \
 	fi
 	grep -q 'mfib_way near_res_hit unknown' $(fault_dir)/xprop.log
+
+# the ECO's routed top, with the placed ways
+eco_netlist := $(eco_top)/final.v
+eco_chains := $(eco_top)/scan_chains.txt
+.PHONY: scan-eco-sim xprop-eco-sim
+
+scan-eco-sim: $(cell_models) $(way_placed) $(eco_netlist) $(way_chains) $(eco_chains)
+	$(call simulate,$(scan_dir)/mfib_eco1,scan_shift,scan_shift_top_tb, \
+	  $(top_sources) $(way_placed) $(eco_netlist) tests/scan_shift_check.sv tests/scan_shift_top_tb.sv, \
+	  +chains=$(eco_chains) +way_chains=$(way_chains))
+
+xprop-eco-sim: $(cell_models) $(way_placed) $(eco_netlist)
+	$(call simulate,$(scan_dir)/mfib_eco1,xprop,xprop_top_tb, \
+	  $(top_sources) $(way_placed) $(eco_netlist) tests/xprop_top_tb.sv)
