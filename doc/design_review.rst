@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 12 come from the review of
 the first plan, rows A to C from a second review of the plan after those
-fixes, and rows D to G from the review of the way's budget change of release
-1.1. Bench tests are runs of the top-level testbench, selected with
+fixes, rows D to G from the review of the way's budget change of release
+1.1, and rows H to M from the review of the reverse-path ECO of release 1.2. Bench tests are runs of the top-level testbench, selected with
 ``+test=NAME``.
 
 .. list-table::
@@ -172,6 +172,51 @@ fixes, and rows D to G from the review of the way's budget change of release
      - minor
      - Corrected there.
      - the run record Hold cells
+   * - H
+     - Failing the reverse-path check on any ``res_err`` would let one flipped
+       bit in a trie row of level 0, read by every lookup of its VRF, or in
+       an unused slot, stop the forwarding of every (S,G) hit that reads it.
+     - serious
+     - Only a displaced result fails: a (\*,G) result on an (S,G) probe
+       error, a group-range result on any probe or walk error.
+     - bench ``parity``: a level-0 trie error under an (S,G) hit passes, and
+       an error in each probe and in the walk against each winner in each
+       mode (ECO configuration, bench check)
+   * - I
+     - The bitmap memory has no parity, so a flipped bitmap bit changes a
+       mode-1 check unseen, and the displaced-result rule does not cover it.
+     - minor
+     - Not changed. The limit is stated for integrators.
+     - *Specification*, section Merge and reverse path, and *Integration
+       notes*, section Trie and bitmap
+   * - J
+     - The ECO removes fill and decap under its new cells and adds fillers,
+       and it changes the next state of three registers, which a frozen
+       placement or logic check would take as changes of the design.
+     - minor
+     - Fill is not compared by placement, so it needs no exception. Logic is
+       kept with an exception for exactly the three changed registers.
+     - the ECO configuration's frozen check
+   * - K
+     - A bound on rerouted nets that counts only the changed nets fails when
+       the router moves a neighbour, and one without a stated allowance
+       bounds nothing.
+     - minor
+     - 26 changed nets plus two neighbours each, 78 at most, set before the
+       ECO was written.
+     - the ECO configuration's goals
+   * - L
+     - Decap placed after routing can break spacing to the wires of the new
+       cells.
+     - serious
+     - The gaps take plain fillers before the route.
+     - the ECO configuration's routing and DRC checks
+   * - M
+     - A thirteenth run for the new cases would pass the sign-off's limit of
+       twelve.
+     - minor
+     - The cases stand inside the ``priority`` and ``parity`` runs.
+     - the ECO configuration's design and bench checks
 
 The first review also recomputed the widths of request, key, slot and result,
 the memory counts for each value of ``SLOTS``, the latency and the alignment of

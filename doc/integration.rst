@@ -296,7 +296,9 @@ speed and costs under 2% of the lookup rate. ``WAIT_COUNT`` shows how long the
 last way write waited.
 
 ``req_rpf_iif`` comes from the unicast lookup two blocks away and has its own,
-later budget.
+later budget. From release 1.2 the unicast lookup must give interface 0 for
+a source without a unicast route, since a mode-2 check then fails
+(*Interface*, section Priority and reverse path).
 
 Software
 --------
@@ -358,6 +360,13 @@ of the parent before it reuses the rows of a child. The tag of each row must be
 the row index of its owner at the level above. A row can serve only one owner,
 and software chooses child bases so that the children of different owners do
 not need the same row. A bitmap row is replaced whole.
+
+The bitmap memory has no parity. A flipped bitmap bit changes the mode-1
+check of every result that reads its row, with no ``res_err`` and no count in
+``ERROR_COUNT``, and the bitmap cannot be read back, so software can only
+write its rows again from its own copy. Parity errors in the slots and the trie rows are
+counted, and from release 1.2 a (\*,G) or group-range result that a parity
+error may have displaced fails its reverse-path check.
 
 After a reset
 ~~~~~~~~~~~~~

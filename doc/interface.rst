@@ -6,6 +6,10 @@ way partition ``mfib_way``. It is the reference for the testbench and its model.
 Cycle numbers count rising edges of the clock named. Edge 1 is the ``clk`` edge
 that captures a request.
 
+The manual describes release 1.2. Release 1.2 is the RTL of release 1.1 in
+``rtl/`` with the patches in ``eco/`` applied, and differs from it only in the
+reverse-path check (section Priority and reverse path).
+
 Clocks and resets
 -----------------
 
@@ -288,12 +292,43 @@ The result's top bits select the reverse-path check.
    * - 1
      - bit ``req_iif`` of bitmap row ``res_data[27:22]``
    * - 2
-     - ``req_iif`` equals ``req_rpf_iif``
+     - ``req_iif`` equals ``req_rpf_iif``, and ``req_rpf_iif`` is not 0
    * - 3
      - 1
 
-A miss gives ``res_rpf_ok`` = 0. The bitmap is one memory of 64 rows of 256 bits,
-with no parity.
+The unicast reverse lookup reports a source without a unicast route as
+interface 0, and interface 0 (the CPU port) is never the reverse path of a
+unicast route, so mode 2 fails whenever ``req_rpf_iif`` is 0. Release 1.1
+passed a packet that arrived on interface 0 from a source without a route.
+
+A miss gives ``res_rpf_ok`` = 0. A slot with a parity error never hits, so a
+corrupted entry of higher priority can let a lower one win. Such a displaced
+result fails the check (``res_rpf_ok`` = 0) in every mode, modes 1 and 3
+included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Fails the check when
+   * - (S,G) hit
+     - as the table above says
+   * - (\*,G) hit
+     - the (S,G) probe saw a parity error
+   * - group range
+     - either probe or the trie walk saw a parity error
+   * - miss
+     - always
+
+A probe sees a parity error when any slot of the four buckets that it reads
+has one, and the trie walk when a row that it reached has one. ``res_data``,
+``res_kind``, ``res_err`` and ``ERROR_COUNT`` do not depend on the check.
+``res_err`` alone does not fail it: a flipped bit in a trie row of level 0,
+which every lookup of its VRF reads, or in an unused slot, would otherwise
+stop the forwarding of every (S,G) hit that reads it.
+
+The bitmap is one memory of 64 rows of 256 bits, with no parity, so a flipped
+bitmap bit changes ``res_rpf_ok`` of mode 1 unseen.
 
 APB port
 --------

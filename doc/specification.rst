@@ -123,6 +123,23 @@ range, else a miss. The top bits of the chosen result select the reverse-path
 check, which may read one bit of the bitmap memory. The encodings are given in
 *Interface*, section Priority and reverse path.
 
+Release 1.2 changes the check in two ways. A mode-2 check passes only when
+``req_rpf_iif`` is not 0, since the unicast reverse lookup gives interface 0
+for a source without a route. A (\*,G) result whose (S,G) probe saw a parity
+error, and a group-range result when either probe or the trie walk saw one,
+fail the check in every mode, because the corrupted slot of higher priority
+may have held the entry that should have won. The check does not fail on
+``res_err`` alone, since one flipped bit in a trie row of level 0 or in an
+unused slot would then stop the forwarding of every (S,G) hit that reads it.
+The bitmap memory has no parity, and a flipped bitmap bit is not covered.
+
+The no-route term joins the match of ``request_iif`` and ``request_rpf_iif``
+ahead of the first register of the match chain in the tag pipeline. The
+displaced-result term joins the D inputs of the priority stage's
+reverse-path registers (``priority_rpf``, ``priority_bitmap``), not the
+bitmap read path, which is the result stage's latest. No port, register,
+clock gate, memory or partition changes.
+
 Pipeline
 --------
 
@@ -825,6 +842,12 @@ plan puts no path deeper than 15 gate levels, inside about 20 levels a cycle.
 
 Status
 ------
+
+``rtl/`` holds the RTL of release 1.1, which stays frozen so that make
+rebuilds the layouts of that release. Release 1.2 is that RTL with the
+patches in ``eco/`` applied, and its layout is a functional ECO on the routed
+top of release 1.1 (run record Reverse-path ECO). The way is that of release
+1.1.
 
 The RTL is frozen at commit 732e7a2, after the bench found trie and bitmap
 writes overtaking lookups and the cleared bit set again after a short APB

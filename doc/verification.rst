@@ -130,6 +130,60 @@ random tables reach only by chance.
   has bad parity, and keys are looked up in the eight buckets one address bit
   away. After the reset and clear the bad bucket must read clean.
 
+Release 1.2 cases
+-----------------
+
+The testbench in ``tb/`` is that of release 1.1, and it still passes on the
+frozen RTL. ``eco/rpf_check_bench.patch`` changes the copy that make builds
+under ``build/eco/src``: the model takes the reverse-path rules of release
+1.2, and the ``priority`` and ``parity`` runs gain named cases, since the
+description already holds twelve runs, the sign-off's maximum. Each case
+prints a ``CASE`` line and is checked against the kind, ``res_err`` and
+``res_rpf_ok`` written into it as well as against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Part and cases
+     - Expected
+   * - ``priority``
+     - ``no_route``: mode 2 under an (S,G), (\*,G) and group-range winner with
+       both interfaces 0, with ``req_rpf_iif`` 0 and another ``req_iif``, with
+       ``req_iif`` 0 and another ``req_rpf_iif``, and with equal pairs of each
+       single bit and 0xff, and interface 0 in modes 0, 1 and 3 and under a
+       miss, each at the full rate and again in reverse order with a gap
+     - fail, fail, fail, pass, and as in release 1.1
+   * - ``parity``
+     - ``displaced``: a parity error in the (S,G) probe, in the (\*,G) probe
+       and in the trie walk, against an (S,G), (\*,G), group-range winner and a
+       miss under each of the four modes, each case also run before its error
+       is written and followed by an error-free lookup
+     - a (\*,G) result fails on an (S,G) probe error, a group-range result on
+       any error, the rest as in release 1.1
+   * - ``parity``
+     - a level-0 trie row with bad parity under an (S,G) hit and under a
+       (\*,G) hit, an odd trie row that the walk does not reach, and
+       error-free controls, in each mode
+     - as in release 1.1, with ``res_err`` set where the walk read the row
+
+On the RTL of release 1.1 the 16 displaced (\*,G) and group-range cases and
+the three cases with both interfaces 0 fail their expected values, and every
+other case passes, which shows that each case sets up the winner and the
+error that it names. On the patched copy all twelve runs pass, in 34.4 s
+with ``make``'s simulator and 13.0 s in the sign-off's build. The workload run
+is unchanged (500 Mpps, 13 cycles).
+
+The sign-off's mutant draw comes from each expression's text, and the patch
+adds few expressions, so the default draw on the patched copy is nearly that
+of release 1.1 and holds about four mutants in the changed logic. The new
+terms are covered by the cases above and by coverage of every line and
+branch. A parity error inside one probe can still let a lower way's copy of
+the same key win, and that result passes, as *Interface* gives it. The
+displaced cases run on settled tables only, so a row write in flight meets
+the rule only through the model in the ``updates`` and ``random`` runs.
+
 Coverage
 --------
 

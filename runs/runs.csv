@@ -67,3 +67,5 @@ signoff-5,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,make signoff from an empt
 signoff-6,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same make signoff (exit 0 in 34 min): SIGNOFF PASS with levels and the die-area goal; drop VDD 1.06% VSS 0.48% VDD_SENS 0.24%; 288.29 mW; make checks with port budgets passed
 release-2,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,release 1.1 from a fresh clone of 60b0dbc and an empty build folder: whole run and --release run SIGNOFF PASS with record 19 of 19; DEF and GDS equal to signoff-5
 release-2,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: whole run and --release run SIGNOFF PASS with levels the die-area goal and record; make signoff exit 0 in 36 min; make handoff complete and equal to build v3's
+eco-1,mfib,6_final,0.116,0.000,0.012,,0,224042,release 1.2 functional ECO on the routed top of release 1.1: 10 cells added and 15 fill cells removed; 26 nets routed again with no router violation; no path misses
+signoff-7,mfib,6_final,0.116,0.000,0.012,0,0,224042,whole run of the ECO top (signoff/mfib_eco1.toml) with --record: SIGNOFF PASS; frozen with 3 registers excepted; cells added 10 removed 0 resized 0 moved 0; nets rerouted 26 of 78; drop VDD 1.065% VSS 0.481% VDD_SENS 0.244%; 288.29 mW

@@ -16,6 +16,23 @@ mfib,setup_slack_ns,0.116913
 mfib,synth_cells,6991
 mfib,timed_endpoints,14966
 mfib,wire_length_um,360868
+mfib_eco1,bench_latency_cycles,13
+mfib_eco1,bench_mpps,500
+mfib_eco1,bench_traffic_end_ns,35096
+mfib_eco1,bench_traffic_start_ns,19084
+mfib_eco1,cell_area_um2,1974.64
+mfib_eco1,core_area_um2,148365
+mfib_eco1,die_area_um2,224042
+mfib_eco1,excepted_endpoints,1440
+mfib_eco1,exceptions,23
+mfib_eco1,hold_slack_ns,0.011883
+mfib_eco1,max_delays_ns,11
+mfib_eco1,period_ns,1
+mfib_eco1,power_mw,288.293
+mfib_eco1,setup_slack_ns,0.115897
+mfib_eco1,synth_cells,6998
+mfib_eco1,timed_endpoints,14966
+mfib_eco1,wire_length_um,360972
 mfib_way,bench_latency_cycles,13
 mfib_way,bench_mpps,500
 mfib_way,bench_traffic_end_ns,35096
