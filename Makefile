@@ -324,7 +324,7 @@ test-eco-source:
 # its result
 eco_env = $(top_env) RESULTS_DIR=$(eco_top) REPORTS_DIR=$(eco_top)/reports ECO_START=$(top)/6_final.odb
 
-.PHONY: eco eco-final test-eco-query
+.PHONY: eco eco-final test-eco-query test-eco-repair
 eco: $(eco_top)/final.gds
 eco-final: $(eco_top)/6_final.odb
 
@@ -378,3 +378,12 @@ eco_registers := u_tag_shift.g_stage[2].g_check.rpf_match* u_result.priority_rpf
 eco-difference: scripts/logic_difference.py build/synth/mfib/synth.v build/eco/synth/mfib/synth.v
 	$(PYTHON_EXE) scripts/logic_difference.py build/synth/mfib/synth.v build/eco/synth/mfib/synth.v \
 	  $(foreach register,$(eco_registers),--register '$(register)') | tee build/eco/logic_difference.txt
+
+# the ECO must repair a hold miss on its own paths and place and route the
+# cells that the repair adds
+test-eco-repair: $(top)/6_final.odb
+	mkdir -p $(eco_test_dir)/repair
+	$(call layout,$(eco_env) RESULTS_DIR=$(eco_test_dir)/repair REPORTS_DIR=$(eco_test_dir)/repair \
+	  SDC_FILE="$(TOP_SDC) tests/cases/eco_hold_miss.sdc",flow/mfib_eco1/eco.tcl,$(eco_test_dir)/eco_repair.log)
+	grep -q '^eco: hold misses after the ECO' $(eco_test_dir)/eco_repair.log
+	grep -Eq '^repair: [1-9][0-9]* cells added for hold in [1-4] rounds, none resized' $(eco_test_dir)/repair/eco_cells.txt

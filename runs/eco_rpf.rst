@@ -76,6 +76,15 @@ them with no violation in 3.5 s, and the stage extracted both corners and
 found no path that misses, so nothing was repaired. The top's final stage
 of release 1.1 then ran unchanged on the result (run eco-1).
 
+Where hold misses, the stage puts a delay cell (HB4xp67) in front of each
+missing endpoint and places and routes it as the new cells, for at most
+four rounds, and it stops on a setup miss. The router's own hold repair
+found no room in rows that are full of fill (``No room was found in the
+rows for more hold cells``), so the stage inserts the cells itself. ``make
+test-eco-repair`` gives the priority register 80 ps of hold uncertainty, so
+that the ECO misses hold at FF by 43.0 ps, and sees the stage mend it with
+three delay cells in two rounds.
+
 .. code-block:: text
 
    added eco_no_route_low_gate AND4x1_ASAP7_75t_L at (543.078, 202.230) MX
@@ -89,7 +98,7 @@ of release 1.1 then ran unchanged on the result (run eco-1).
    added eco_priority_rpf_gate AND2x2_ASAP7_75t_L at (547.722, 103.410) MX
    added eco_priority_bitmap_gate AND2x2_ASAP7_75t_L at (545.400, 72.090) MX
    added 90 plain fillers in the gaps
-   repair: no path misses, so no cell is added or resized
+   repair: 0 cells added for hold in 0 rounds, none resized
    eco: 10 cells changed or moved, 26 nets routed again
 
 Fifteen fill cells were removed under the new cells (twelve decaps and
@@ -256,6 +265,5 @@ meet the new rule. With the testbench patch the workload passes unchanged.
 ``make test-eco-source`` applies a patch whose context names a signal that
 the sources do not hold and sees the copy stop with ``Hunk #1 FAILED``.
 
-Not checked: the ECO's router is the flow's and needed no stand-in; no
-repair branch was needed, so the stage stops on a miss instead of repairing
-it, and a repair of an ECO that misses has not been written.
+The router is the flow's and needed no stand-in. Not checked: a setup
+repair, which the stage does not have (a setup miss stops it).

@@ -128,8 +128,8 @@ foreach {register gate} $loads {
 
 # free sites
 # A site is free when only fill or decap covers it. Rows are indexed by
-# their lower edge, and every other cell, macro, placement blockage and
-# layer obstruction takes its span in each row that it crosses.
+# their lower edge, and every placed cell but fill, every macro, placement
+# blockage and layer obstruction takes its span in each row that it crosses.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows [dict create]
@@ -149,26 +149,30 @@ proc take_span {xl yl xh yh} {
   }
 }
 
-set occupied [dict create]
-set spacers [dict create]
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    continue
+# The cells about to be placed take no span.
+proc scan_rows {moving} {
+  global block occupied spacers
+  set occupied [dict create]
+  set spacers [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || $inst in $moving} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      dict lappend spacers [$box yMin] $inst
+    } else {
+      take_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    dict lappend spacers [$box yMin] $inst
-  } else {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
     take_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  take_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  take_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    take_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 
 # The free span nearest a point, within 20 um of its row, as {x y orient}.
@@ -214,95 +218,147 @@ proc nearest_free_site {width target_x target_y} {
   return $best
 }
 
-# placement
-# Each new cell goes to the free span nearest the mean of the cells on its
-# nets, in the order of the list, so that a gate that feeds another is
-# placed first. The fill and decap under it are removed, and every other
-# cell stays where it is.
-set removed {}
-foreach name $names {
-  set inst [$block findInst ${name}_gate]
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
+# Each cell goes to the free span nearest the mean of the other cells on its
+# nets, in the order given, so that a gate that feeds another is placed
+# first. The fill and decap under it are removed, every other cell stays
+# where it is, and the gaps take plain fillers before routing, since decap
+# placed after it can break spacing to the wires. The supplies are then
+# connected.
+proc place_in_free_sites {insts} {
+  global block occupied spacers cell_log
+  scan_rows $insts
+  set removed 0
+  foreach inst $insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [$neighbour isPlaced] && $neighbour ni $insts} {
+          set box [$neighbour getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
     }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour ne $inst && [$neighbour isPlaced]} {
-        set box [$neighbour getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
+    if {$count == 0} {
+      error "eco: [$inst getName] has no placed neighbour"
+    }
+    set width [[$inst getMaster] getWidth]
+    lassign [nearest_free_site $width [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
+    set insts [lsearch -all -inline -not -exact $insts $inst]
+    puts $cell_log [format "added %s %s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
+      [microns $x] [microns $y] $orient]
+
+    set kept {}
+    foreach spacer [expr {[dict exists $spacers $y] ? [dict get $spacers $y] : {}}] {
+      set box [$spacer getBBox]
+      if {[$box xMin] < $x + $width && [$box xMax] > $x} {
+        puts $cell_log "removed fill [$spacer getName] [[$spacer getMaster] getName]"
+        odb::dbInst_destroy $spacer
+        incr removed
+      } else {
+        lappend kept $spacer
+      }
+    }
+    dict set spacers $y $kept
+  }
+
+  set fill {}
+  foreach vt {R L SL} {
+    foreach size {FILLER FILLERxp5} {
+      lappend fill ${size}_ASAP7_75t_$vt
+    }
+  }
+  set count [llength [$block getInsts]]
+  filler_placement $fill
+  puts $cell_log "added [expr {[llength [$block getInsts]] - $count}] plain fillers in the gaps"
+  global_connect
+  return $removed
+}
+
+# The worst slack of each corner and side that misses, as {scene side ps}.
+proc timing_misses {} {
+  set misses {}
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      if {$worst < 0} {
+        lappend misses [list [$scene name] $side $worst]
       }
     }
   }
-  if {$count == 0} {
-    error "eco: $name has no placed neighbour"
-  }
-  set width [[$inst getMaster] getWidth]
-  lassign [nearest_free_site $width [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y orient
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict lappend occupied $y [list $x [expr {$x + $width}]]
-
-  set kept {}
-  foreach spacer [expr {[dict exists $spacers $y] ? [dict get $spacers $y] : {}}] {
-    set box [$spacer getBBox]
-    if {[$box xMin] < $x + $width && [$box xMax] > $x} {
-      lappend removed [list [$spacer getName] [[$spacer getMaster] getName]]
-      odb::dbInst_destroy $spacer
-    } else {
-      lappend kept $spacer
-    }
-  }
-  dict set spacers $y $kept
-  puts $cell_log [format "added %s %s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
-    [microns $x] [microns $y] $orient]
-}
-foreach spacer $removed {
-  puts $cell_log "removed fill [join $spacer { }]"
+  return $misses
 }
 
-# fill and supplies
-# The gaps that the new cells leave take plain fillers before routing,
-# since decap placed after it can break spacing to the wires.
-set fill {}
-foreach vt {R L SL} {
-  foreach size {FILLER FILLERxp5} {
-    lappend fill ${size}_ASAP7_75t_$vt
-  }
-}
-set count [llength [$block getInsts]]
-filler_placement $fill
-puts $cell_log "added [expr {[llength [$block getInsts]] - $count}] plain fillers in the gaps"
-global_connect
+# placement
+set new_cells [lmap name $names {$block findInst ${name}_gate}]
+set removed [place_in_free_sites $new_cells]
 
 # routing
 # Only the nets of the new cells lose their wires and are routed again,
 # with every other cell held in place.
-eco_place_and_route [lmap name $names {string cat $name _gate}] {} $reports_dir/eco_drc.rpt
-
-# timing
-# The routed change is extracted and timed at both corners. A path that
-# misses would need repair here; none is expected from the cones' slack
-# on release 1.1, so a miss stops the stage with its endpoint.
+eco_place_and_route [lmap inst $new_cells {$inst getName}] {} $reports_dir/eco_drc.rpt
 eco_extract $results_dir/5_route.spef
-foreach scene [sta::scenes] {
-  foreach {label side} {setup max hold min} {
-    set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
-    if {$worst < 0} {
-      report_checks -path_delay $side -digits 1
-      error [format "eco: %s misses by %.1f ps at %s" $label [expr {-$worst}] [$scene name]]
-    }
+
+# repair
+# The routed change is timed at both corners. Each endpoint that misses hold
+# gets a delay cell in front of it, placed and routed as the new cells were,
+# for at most four rounds. The rows hold no room but fill, so the router's
+# own hold repair, which looks for empty sites, can't serve here. A setup
+# miss stops the stage, since the cones had more than 180 ps of setup slack
+# on release 1.1 and sizing would move held cells.
+set delay_cell HB4xp67_ASAP7_75t_L
+set repaired {}
+set round 0
+while {1} {
+  set misses [timing_misses]
+  if {[lsearch -index 1 $misses max] >= 0} {
+    report_checks -path_delay max -digits 1
+    error "eco: setup misses after the ECO ($misses)"
   }
+  if {[llength $misses] == 0} {
+    break
+  }
+  if {[incr round] > 4} {
+    error "eco: hold still misses after four rounds of repair ($misses)"
+  }
+  puts "eco: hold misses after the ECO ($misses), repair round $round"
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_cells -quiet -of_objects $pin] eq ""} {
+      error "eco: hold misses at port [get_full_name $pin], which no delay cell can mend"
+    }
+    lappend endpoints [get_full_name $pin]
+  }
+  set added {}
+  foreach pin [lsort -unique $endpoints] {
+    set name eco_hold_${round}_[llength $added]
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+      -buffer_name $name -net_name ${name}_net]
+    lappend added [sta::sta_to_db_inst $buffer]
+    puts $cell_log "hold: $name before $pin"
+  }
+  global_route -start_incremental
+  incr removed [place_in_free_sites $added]
+  eco_place_and_route [lmap inst $added {$inst getName}] {} $reports_dir/eco_repair_drc.rpt
+  eco_extract $results_dir/5_route.spef
+  set repaired [concat $repaired $added]
 }
-puts $cell_log "repair: no path misses, so no cell is added or resized"
+puts $cell_log "repair: [llength $repaired] cells added for hold in $round rounds, none resized"
 close $cell_log
 write_timing_summary 5_route
 save_stage 5_route
-puts "eco: [llength $names] cells added, [llength $removed] fill and decap cells removed"
+puts "eco: [expr {[llength $names] + [llength $repaired]}] cells added ([llength $repaired] by repair),\
+  $removed fill and decap cells removed"
