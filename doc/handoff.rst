@@ -10,11 +10,14 @@ from the final databases of the layout, and lists every file with its
 SHA-256 sum in ``build/handoff/SHA256SUMS``. The outline, pins, clocks and
 power of the levels are given in *Integration notes*.
 
-Figures in this manual come from the layouts of run v3 (commit 0e35677),
-from which ``make handoff`` built the package. The release build of release
-1.1 gives the same layouts (run record Release 1.1). The whole sign-off runs of
-the way and the top on these layouts passed and give the sign-off's own
-figures. The targets named beside each figure produce it again.
+From release 1.2 the top's files are those of the ECO's top
+(``build/mfib_eco1``), the routed top of release 1.1 with the reverse-path
+ECO (run record Reverse-path ECO), and the way's files are those of release
+1.1. Figures in this manual come from the layouts of run v3 (commit 0e35677)
+and, for the top, of run eco-1 on them, from which ``make handoff`` built the
+package. The whole sign-off runs of the way and of the ECO's top passed
+(signoff-5 and signoff-7) and give the sign-off's own figures. The targets
+named beside each figure produce it again.
 
 Views
 -----
@@ -99,9 +102,9 @@ Top
      - layout with the way's GDS merged in, and the SRAMs and the sensor as
        empty cells
      - all
-     - ``make top-final``
-     - sign-off drc and lvs of the top, whose last whole run records the
-       file's SHA-256 sum
+     - ``make eco``
+     - sign-off drc and lvs of the ECO's top, whose last whole run records
+       the file's SHA-256 sum
    * - ``mfib.v``
      - final netlist without fill, taps, decaps and supply pins, with the ways
        and the sensor as instances
@@ -112,7 +115,7 @@ Top
      - final netlist with every placed instance and its supply pins
      - all
      - ``make handoff``
-     - nothing beyond its source, the database of the GDS and DEF (290,309
+     - nothing beyond its source, the database of the GDS and DEF (290,394
        instances)
    * - ``mfib.spef``
      - parasitics of the top's own wires, which end at the pins of the ways
@@ -124,7 +127,7 @@ Top
      - abstract, with each signal layer blocked across the die and the M9
        supply straps as pins
      - all
-     - ``make top-views``
+     - ``make eco-views``
      - no run reads it
    * - ``mfib_scan_chains.txt``
      - the spine's eight chains (bits 20 to 27), each with its clock and its
@@ -136,7 +139,7 @@ Top
      - timing model of the routed top with the ways and the sensor by their
        own views
      - SS, TT, FF, func
-     - ``make top-views``
+     - ``make eco-views``
      - no run reads them
    * - ``mfib_func_ss.sdc`` and the other five of mode and corner
      - stand-alone constraints with plain numbers
@@ -379,7 +382,8 @@ second stage of the core reset synchronizer to the first trie level.
 
 These are the flow's timing on its own SPEF, and not the sign-off's. The
 whole sign-off runs on run v3 give +73.8 ps of setup (SS) and +11.1 ps of
-hold (FF) in the way, and +116.9 ps and +11.9 ps at the top. The two differ
+hold (FF) in the way, and +116.9 ps and +11.9 ps at the top (+115.9 ps
+and +11.9 ps on the ECO's top, signoff-7). The two differ
 for two reasons. The sign-off extracts its own parasitics from the final
 DEF. In shift, OpenROAD's timer drops the setup and hold checks on the ``D``
 pin of a scan flip-flop where the kit conditions them on ``SE`` low, while

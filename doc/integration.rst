@@ -10,6 +10,10 @@ way partitions (``mfib_way``) and the sensor, with the views listed in
 
 Figures in this manual come from the layouts of run v3 (commit 0e35677),
 which the release build of release 1.1 gives again (run record Release 1.1).
+The top of release 1.2 is that of run v3 with the reverse-path ECO (run
+eco-1, run record Reverse-path ECO). Its power, drop and hold slack equal
+v3's to the digits given here, and its setup slack at SS is 1 ps less
+(+115.9 ps in signoff-7).
 The whole sign-off runs of the way and the top on these layouts passed, and
 they give power, static drop and the sign-off's own slack and skew. The
 target named beside each figure produces it again.
@@ -444,7 +448,7 @@ in these figures are the estimates of *Specification*, section Power.
    * - ``mfib``, four ways and the sensor included
      - 288.29 mW
      - 284.42 mW (ways, memories and sensor)
-     - v3
+     - v3, and eco-1 (signoff-7) alike
 
 The sensor alone draws 0.5 mW on ``VDD_SENS``, the estimate of
 the requirements.
@@ -467,10 +471,15 @@ of 0.5% and the top 1.5% of the 2% budget of each core rail, and
      -
      - v3
    * - ``mfib``, limit 1.5% (``VDD_SENS`` 1%)
-     - 1.06% (7.45 mV)
-     - 0.48% (3.37 mV)
-     - 0.24% (1.71 mV)
-     - v3
+     - 1.065% (7.45 mV)
+     - 0.481% (3.37 mV)
+     - 0.244% (1.71 mV)
+     - v3, and eco-1 (signoff-7) alike
+
+The top's worst ``VDD`` point is a clock buffer of a trie memory at a row end
+of the spine that runs past its last via stack, a gap of the grid at the
+row ends beside the trie memories' clock pins (run record Top static drop
+in release 1.1).
 
 Scan
 ----
