@@ -181,7 +181,7 @@ fixes, rows D to G from the review of the way's budget change of release
        error, a group-range result on any probe or walk error.
      - bench ``parity``: a level-0 trie error under an (S,G) hit passes, and
        an error in each probe and in the walk against each winner in each
-       mode (ECO configuration, bench check)
+       mode (ECO configuration's bench check, run signoff-7)
    * - I
      - The bitmap memory has no parity, so a flipped bitmap bit changes a
        mode-1 check unseen, and the displaced-result rule does not cover it.
@@ -196,7 +196,8 @@ fixes, rows D to G from the review of the way's budget change of release
      - minor
      - Fill is not compared by placement, so it needs no exception. Logic is
        kept with an exception for exactly the three changed registers.
-     - the ECO configuration's frozen check
+     - the ECO configuration's frozen check (run signoff-7: 8 of 8, three
+       changes allowed)
    * - K
      - A bound on rerouted nets that counts only the changed nets fails when
        the router moves a neighbour, and one without a stated allowance
@@ -204,19 +205,20 @@ fixes, rows D to G from the review of the way's budget change of release
      - minor
      - 26 changed nets plus two neighbours each, 78 at most, set before the
        ECO was written.
-     - the ECO configuration's goals
+     - the ECO configuration's goals (run signoff-7: 26 nets rerouted)
    * - L
      - Decap placed after routing can break spacing to the wires of the new
        cells.
      - serious
      - The gaps take plain fillers before the route.
-     - the ECO configuration's routing and DRC checks
+     - the ECO configuration's routing and DRC checks (run signoff-7)
    * - M
      - A thirteenth run for the new cases would pass the sign-off's limit of
        twelve.
      - minor
      - The cases stand inside the ``priority`` and ``parity`` runs.
-     - the ECO configuration's design and bench checks
+     - the ECO configuration's design and bench checks (run signoff-7, and
+       CI)
 
 The first review also recomputed the widths of request, key, slot and result,
 the memory counts for each value of ``SLOTS``, the latency and the alignment of

@@ -177,9 +177,32 @@ is unchanged (500 Mpps, 13 cycles).
 
 The sign-off's mutant draw comes from each expression's text, and the patch
 adds few expressions, so the default draw on the patched copy is nearly that
-of release 1.1 and holds about four mutants in the changed logic. The new
-terms are covered by the cases above and by coverage of every line and
-branch. A parity error inside one probe can still let a lower way's copy of
+of release 1.1 and holds about four mutants in the changed logic, all
+caught; a draw with ``--seed 7`` held none in it and passed. The new terms
+were therefore also mutated by hand in a copy of the patched sources, each
+run in the ``priority`` and ``parity`` runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutation
+     - Result
+   * - the no-route term left out
+     - caught by ``priority`` (``no_route_sg_both_zero``)
+   * - the (\*,G) branch taking ``star_err`` for ``sg_err``
+     - caught by ``parity`` (``sg_probe_error_star_g_mode0``)
+   * - ``range_err`` or ``sg_err`` left out of the group-range branch
+     - each caught by ``parity``
+   * - ``priority_bitmap`` or ``priority_rpf`` without the term
+     - each caught by ``parity``
+   * - an (S,G) hit displaced by an (S,G) probe error
+     - caught by ``parity``
+   * - the no-route term testing ``request_iif`` for 0
+     - not caught, and equal in function: under the match of the two
+       interfaces either is 0 exactly when the other is
+
+The new terms are covered by the cases above and by coverage of every line
+and branch. A parity error inside one probe can still let a lower way's copy of
 the same key win, and that result passes, as *Interface* gives it. The
 displaced cases run on settled tables only, so a row write in flight meets
 the rule only through the model in the ``updates`` and ``random`` runs.

@@ -101,9 +101,19 @@ three delay cells in two rounds.
    repair: 0 cells added for hold in 0 rounds, none resized
    eco: 10 cells changed or moved, 26 nets routed again
 
-Fifteen fill cells were removed under the new cells (twelve decaps and
-three fillers, listed in ``build/mfib_eco1/reports/eco_cells.txt``). No
-logic cell was removed, resized or moved.
+Fifteen fill cells were removed under the new cells, thirteen decaps and
+two fillers:
+
+.. code-block:: text
+
+   FILLER_725_9952 DECAPx6      FILLER_725_9966 DECAPx1     FILLER_725_9970 FILLERxp5
+   FILLER_725_10009 DECAPx10    FILLER_723_9974 DECAPx10    FILLER_723_9996 DECAPx10
+   FILLER_698_9966 DECAPx10     FILLER_417_10057 DECAPx10   FILLER_417_10079 DECAPx10
+   FILLER_392_10079 DECAPx10    FILLER_387_10055 DECAPx4    FILLER_388_10060 DECAPx4
+   FILLER_388_10070 FILLERxp5   FILLER_359_10050 DECAPx10   FILLER_243_9993 DECAPx10
+
+All are of the RVT flavour (``_ASAP7_75t_R``). No logic cell was removed,
+resized or moved.
 
 Slack of the changed cones
 --------------------------
