@@ -24,9 +24,10 @@ target named beside each figure produces it again.
 .. image:: images/mfib_way_layout.png
    :alt: routed way partition, five memory columns with the band across them
 
-The pictures show the routed top and the routed way of run v3 at their own
-scales. ``make readme-picture README_DEF=build/mfib/final.def`` draws the
-top, and ``make way-readme-picture`` draws the way from its final DEF. In
+The pictures show the routed top of release 1.2 (run eco-1, the top of run
+v3 with the ECO's ten cells) and the routed way of run v3 at their own
+scales. ``make readme-picture README_DEF=build/mfib_eco1/final.def`` draws
+the top, and ``make way-readme-picture`` draws the way from its final DEF. In
 the way, the ten memories stand in two rows of five columns with the band
 between them, and the near edge (east as drawn) carries the key and result pins.
 The channels between the memory columns are 24.894 um (A and B) and
