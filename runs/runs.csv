@@ -69,3 +69,6 @@ release-2,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,release 1.1 from a fresh 
 release-2,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: whole run and --release run SIGNOFF PASS with levels the die-area goal and record; make signoff exit 0 in 36 min; make handoff complete and equal to build v3's
 eco-1,mfib,6_final,0.116,0.000,0.012,,0,224042,release 1.2 functional ECO on the routed top of release 1.1: 10 cells added and 15 fill cells removed; 26 nets routed again with no router violation; no path misses
 signoff-7,mfib,6_final,0.116,0.000,0.012,0,0,224042,whole run of the ECO top (signoff/mfib_eco1.toml) with --record: SIGNOFF PASS; frozen with 3 registers excepted; cells added 10 removed 0 resized 0 moved 0; nets rerouted 26 of 78; drop VDD 1.065% VSS 0.481% VDD_SENS 0.244%; 288.29 mW
+release-3,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,release 1.2 from a fresh clone of 93e5c0f and an empty build folder: whole run and --release run SIGNOFF PASS with record 19 of 19; DEF and GDS equal to signoff-5
+release-3,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: the top of release 1.1 whole run and --release run SIGNOFF PASS; DEF and GDS equal to release-2
+release-3,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top whole run and --release run SIGNOFF PASS (31 passed with frozen goals levels and record); DEF and GDS equal to eco-1; make signoff exit 0 in 59 min with scan shift and four-state runs and make checks on the ECO top; make handoff 38 files
