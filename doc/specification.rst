@@ -880,8 +880,8 @@ edge):
      - the synthesized top is equivalent to the RTL
 
 The top was placed and its clock tree built again on the changed RTL, with
-no delay cell left on the sensor's inputs. It has not been routed or signed
-off since the change.
+no delay cell left on the sensor's inputs, and releases 1.0 and 1.1 were
+routed and signed off on it.
 
 The figures in this manual are derived by hand from the plan, the kit views
 and the estimates above. The runs since are recorded in the run records:
