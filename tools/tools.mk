@@ -42,14 +42,23 @@ EQUIV_REFERENCE := gatesyn ref
 build/synth/%/synth.v: $(SYNTH_SCRIPT) constraints/%_io.sdc constraints/%_func.sdc $(wildcard rtl/*.sv) views/tvsense_ss.lib views/tvsense.lef
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	TMPDIR=/tmp $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) $* $(@D) > $(@D)/synth.log 2>&1
+	MFIB_GRADE=1000 TMPDIR=/tmp $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) $* $(@D) > $(@D)/synth.log 2>&1
 
 # make build/eco/synth/LEVEL/synth.v synthesizes the ECO's patched copy of the
 # sources with the same script and settings, run from the copy's root
 build/eco/synth/%/synth.v: $(SYNTH_SCRIPT) build/eco/src/applied.txt
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cd build/eco/src && TMPDIR=/tmp $(SYNTH) --run-record $(CURDIR)/$(@D)/run.json $(CURDIR)/$(SYNTH_SCRIPT) $* \
+	cd build/eco/src && MFIB_GRADE=1000 TMPDIR=/tmp $(SYNTH) --run-record $(CURDIR)/$(@D)/run.json $(CURDIR)/$(SYNTH_SCRIPT) $* \
+	  $(CURDIR)/$(@D) > $(CURDIR)/$(@D)/synth.log 2>&1
+
+# make build/synth_1100/LEVEL/synth.v synthesizes the same copy, the sources
+# of release 1.2, for the 1,100 MHz grade: the constraints read its 909 ps
+# clock
+build/synth_1100/%/synth.v: $(SYNTH_SCRIPT) build/eco/src/applied.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cd build/eco/src && MFIB_GRADE=1100 TMPDIR=/tmp $(SYNTH) --run-record $(CURDIR)/$(@D)/run.json $(CURDIR)/$(SYNTH_SCRIPT) $* \
 	  $(CURDIR)/$(@D) > $(CURDIR)/$(@D)/synth.log 2>&1
 
 include tools/equiv.mk
