@@ -11,20 +11,41 @@ export NUM_CORES ?= 8
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
-WAY_NETLIST ?= build/synth/mfib_way/synth.v
-TOP_NETLIST ?= build/synth/mfib/synth.v
+# clock grade: 1000 builds the 1.0 GHz releases (1.0 to 1.2), 1100 the
+# 1,100 MHz grade of release 1.3 from the sources of release 1.2, into
+# folders of its own. The constraints and the layout scripts read the grade's
+# values by name from constraints/mfib_grade.tcl, through MFIB_GRADE.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+grade :=
+synth_dir := build/synth
+else ifeq ($(GRADE),1100)
+grade := _1100
+synth_dir := build/synth_1100
+else
+$(error GRADE is 1000 or 1100, not $(GRADE))
+endif
+export MFIB_GRADE := $(GRADE)
+
+WAY_NETLIST ?= $(synth_dir)/mfib_way/synth.v
+TOP_NETLIST ?= $(synth_dir)/mfib/synth.v
 WAY_SDC ?= constraints/mfib_way_func.sdc constraints/mfib_way_io.sdc
 WAY_VIEW_SDC ?= constraints/mfib_way_func.sdc
 TOP_SDC ?= constraints/mfib_func.sdc constraints/mfib_io.sdc
 SENSOR_LEF ?= views/tvsense.lef
 SENSOR_LIB ?= views/tvsense_ss.lib
 
-way := build/mfib_way
-top := build/mfib
+way := build/mfib_way$(grade)
+top := build/mfib$(grade)
 eco_top := build/mfib_eco1
 
-# Since release 1.2 the checks and the hand-off package take the ECO's top.
+# Since release 1.2 the checks and the hand-off package take the ECO's top
+# at 1.0 GHz; the grade's take its own top.
+ifeq ($(GRADE),1000)
 release_top := $(eco_top)
+else
+release_top := $(top)
+endif
 corners := ss tt ff
 way_views := $(way)/views/mfib_way.lef $(foreach corner,$(corners),$(way)/views/mfib_way_$(corner).lib)
 
@@ -234,17 +255,17 @@ test-check-floorplan:
 early: early-way early-top
 
 early-way: $(way)/3_place.odb
-	signoff run signoff/mfib_way.toml --early $(way)/3_place.def --out build/signoff/mfib_way.early
+	signoff run signoff/mfib_way$(grade).toml --early $(way)/3_place.def --out build/signoff/mfib_way$(grade).early
 
 early-top: $(top)/3_place.odb $(way_views)
-	signoff run signoff/mfib.toml --early $(top)/3_place.def --out build/signoff/mfib.early \
+	signoff run signoff/mfib$(grade).toml --early $(top)/3_place.def --out build/signoff/mfib$(grade).early \
 	  -D way_views=$(way)/views
 
 # the top's synthesized netlist against the views of the placed way, which
 # needs no routed way
 .PHONY: early-top-netlist
 early-top-netlist: $(TOP_NETLIST) $(placed_views)
-	signoff run signoff/mfib.toml --early $(TOP_NETLIST) --out build/signoff/mfib.early \
+	signoff run signoff/mfib$(grade).toml --early $(TOP_NETLIST) --out build/signoff/mfib$(grade).early \
 	  -D way_views=$(placed_views_dir)
 
 # testbench, scan and simulation checks
@@ -272,17 +293,27 @@ way-readme-picture:
 
 # sign-off of every level from the sources, the way first, then the top of
 # release 1.1 and the ECO's top, then the project's own checks on the ECO's
-# top; a failure of either stops here and is the next work
-.PHONY: signoff signoff-way signoff-top signoff-eco
-signoff: signoff-way signoff-top signoff-eco scan-sim xprop-sim scan-eco-sim xprop-eco-sim checks
+# top, then the same for the 1,100 MHz grade's way and top; a failure stops
+# here and is the next work
+.PHONY: signoff signoff-1000 signoff-grade signoff-way signoff-top signoff-eco
+ifeq ($(GRADE),1000)
+signoff: signoff-1000
+	$(MAKE) --no-print-directory GRADE=1100 signoff-grade
+
+signoff-1000: signoff-way signoff-top signoff-eco scan-sim xprop-sim scan-eco-sim xprop-eco-sim checks
+else
+signoff: signoff-grade
+endif
+
+signoff-grade: signoff-way signoff-top scan-sim xprop-sim checks
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff-way: $(way)/final.gds $(way_views)
-	signoff run signoff/mfib_way.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/mfib_way$(grade).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-way $(top)/final.gds
-	signoff run signoff/mfib.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
+	signoff run signoff/mfib$(grade).toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
 
 signoff-eco: signoff-way $(eco_top)/final.gds build/eco/synth/mfib/synth.v
 	signoff run signoff/mfib_eco1.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)

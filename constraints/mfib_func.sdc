@@ -1,5 +1,8 @@
+# the clock grade gives the core clock's period, clk_period
+source constraints/mfib_grade.tcl
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name sens_clk -period 20000 [get_ports sens_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -47,18 +50,18 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 
 # rst_n is asynchronous and lands on a two-stage synchronizer, so only its
 # wire is bounded, to one core cycle
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
 
 # core and apb meet only at four-phase handshakes, whose data is held still
 # until the far side has seen the synchronized request two of its cycles
 # later, so each path across is bounded to one core cycle
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # the core and apb clocks are asynchronous
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # the same handshakes from the apb side, bounded as above
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # the core and apb clocks are asynchronous
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

@@ -1,5 +1,8 @@
+# the clock grade gives the core clock's period, clk_period
+source constraints/mfib_grade.tcl
+
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -37,10 +40,13 @@ set_input_delay {*}$core -max 450 $far_inputs
 # for data movement (specification, Budgets)
 set_input_delay {*}$core -min 15 $far_inputs
 
-# outputs must be valid at the pin 400 ps after the clock, which leaves the
-# receiving side 600 ps of the cycle
+# outputs must be valid at the pin 400 ps after the clock at either grade,
+# since the channel wire to the next input does not shrink with the clock;
+# the receiving side has the rest of the cycle (600 ps at 1.0 GHz, 509 ps at
+# the 1,100 MHz grade)
+set output_delay [expr {$clk_period - 400}]
 set way_outputs [get_ports {far_key_* near_res_*}]
-set_output_delay {*}$core -max 600 $way_outputs
+set_output_delay {*}$core -max $output_delay $way_outputs
 # each output feeds a neighbour's input, so it is held for that input's early
 # budget plus the 30 ps clock bound between the two: the key 60 ps and the
 # result 45 ps after the clock (specification, Budgets)
@@ -49,7 +55,7 @@ set_output_delay {*}$core -min -45 [get_ports near_res_*]
 
 # way_id is tied off at the top and never changes, so it is treated as a
 # static input, bounded to one core cycle
-set_max_delay 1000 -ignore_clock_latency -from [get_ports way_id*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports way_id*]
 # way_id has no hold relation to the clock
 set_false_path -hold -from [get_ports way_id*]
 
@@ -58,5 +64,5 @@ set_case_analysis 0 [get_ports scan_in*]
 
 # scan_out is read only in shift mode, and here it is held to the budget of
 # the other outputs
-set_output_delay {*}$core -max 600 [get_ports scan_out*]
+set_output_delay {*}$core -max $output_delay [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

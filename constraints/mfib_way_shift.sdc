@@ -1,3 +1,6 @@
+# the clock grade gives the core clock's period, clk_period
+source constraints/mfib_grade.tcl
+
 # core clock at the shift rate
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -35,8 +38,11 @@ set_input_delay {*}$core -max 450 $far_inputs
 # for data movement (specification, Budgets)
 set_input_delay {*}$core -min 15 $far_inputs
 
+# outputs valid at the pin 400 ps after the functional clock, as in
+# constraints/mfib_way_func.sdc
+set output_delay [expr {$clk_period - 400}]
 set way_outputs [get_ports {far_key_* near_res_*}]
-set_output_delay {*}$core -max 600 $way_outputs
+set_output_delay {*}$core -max $output_delay $way_outputs
 # each output feeds a neighbour's input, so it is held for that input's early
 # budget plus the 30 ps clock bound between the two: the key 60 ps and the
 # result 45 ps after the clock (specification, Budgets)
@@ -45,7 +51,7 @@ set_output_delay {*}$core -min -45 [get_ports near_res_*]
 
 # way_id is tied off at the top and never changes, so it is treated as a
 # static input, bounded to one core cycle
-set_max_delay 1000 -ignore_clock_latency -from [get_ports way_id*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports way_id*]
 # way_id has no hold relation to the clock
 set_false_path -hold -from [get_ports way_id*]
 

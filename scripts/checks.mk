@@ -1,5 +1,5 @@
-checks_dir := build/checks
-flat_dir := build/flat
+checks_dir := build/checks$(grade)
+flat_dir := build/flat$(grade)
 SIGNOFF_TOP_DIR ?= build/signoff/mfib_eco1
 
 .PHONY: checks check-targets check-way-targets check-top-targets check-sensor flat-timing clock-report

@@ -1,5 +1,5 @@
-handoff_dir := build/handoff
-handoff_log := build/handoff_logs
+handoff_dir := build/handoff$(grade)
+handoff_log := build/handoff_logs$(grade)
 modes := func shift
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 

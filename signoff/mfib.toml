@@ -5,3 +5,28 @@ design = "designs/mfib.json"
 synth = "build/synth/mfib/synth.v"
 def = "build/mfib/final.def"
 gds = "build/mfib/final.gds"
+
+# the way's abstract and timing views, which the layout of the placed way
+# writes and an early run of the top reads
+[vars]
+way_views = "build/mfib_way/views"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfib_io.sdc", "constraints/mfib_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfib_io.sdc", "constraints/mfib_shift.sdc"]
+
+[[macro]]
+name = "mfib_way"
+lef = "$way_views/mfib_way.lef"
+gds = "build/mfib_way/final.gds"
+lib = { slow = "$way_views/mfib_way_ss.lib", typical = "$way_views/mfib_way_tt.lib", fast = "$way_views/mfib_way_ff.lib" }
+
+# Each way draws the power that its own whole sign-off run measured on the
+# workload, 63.39 mW at TT. That run is written outside build/signoff, where
+# the top would otherwise look for it.
+[power]
+macro_mw.mfib_way = 63.39

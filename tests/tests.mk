@@ -1,4 +1,4 @@
-scan_dir := build/scan
+scan_dir := build/scan$(grade)
 cell_dir := $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: scan-sim scan-way-sim scan-top-sim test-scan-sim test-scan-edge-sim

@@ -107,6 +107,84 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch 50.0 -spacing $m9_ga
   -offset $m9_offset -nets [lrepeat $m9_count VDD]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch 50.0 -spacing $m9_gap \
   -offset [expr {$m9_offset + 25.0}] -nets [lrepeat $m9_count VSS]
+
+# trie row ends
+# The spine's M5 straps repeat every 2.7 um from the core's left edge,
+# without regard to where the rows end. Beside the clock pins of trie levels
+# 1, 3, 4 and 5 the VDD rail ran 1.95 to 2.49 um past its last stack, and
+# the SRAM clock buffers stand on those row ends (run record Top static drop
+# in release 1.1). Where the grade sets trie_row_end_straps, each row end
+# within 3 um of a trie memory's clock pin in height gets one VDD strap
+# within 0.9 um of the end, as near 0.3 um in as it can, and at least
+# 0.32 um from the straps beside it, unless a VDD strap already stands there. The strap
+# joins the grid's M1 and M8 connections like the regular ones.
+if {$trie_row_end_straps} {
+  set core_left [microns [$core xMin]]
+  set regular {}
+  for {set x [expr {$core_left + 0.645}]} {$x < [microns [$core xMax]]} {set x [expr {$x + 2.7}]} {
+    lappend regular [list $x VDD] [list [expr {$x + 1.35}] VSS]
+  }
+  set trie_ends {}
+  foreach inst [instances_of $trie_master] {
+    set box [$inst getBBox]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set west [expr {abs([$pin_box xMin] - [$box xMin]) < abs([$pin_box xMax] - [$box xMax])}]
+    set edge [microns [expr {$west ? [$box xMin] : [$box xMax]}]]
+    set end ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[microns [$row_box yMax]] < $pin_y - 3.0 || [microns [$row_box yMin]] > $pin_y + 3.0} {
+        continue
+      }
+      set row_end [microns [expr {$west ? [$row_box xMax] : [$row_box xMin]}]]
+      if {abs($row_end - $edge) <= 3.0 && ($end eq "" || abs($row_end - $edge) < abs($end - $edge))} {
+        set end $row_end
+      }
+    }
+    if {$end eq ""} {
+      error "pdn: no row ends beside the clock pin of [$inst getName]"
+    }
+    lappend trie_ends [list [$inst getName] $end [expr {$west ? -1 : 1}]]
+  }
+  foreach trie_end $trie_ends {
+    lassign $trie_end name end direction
+    set fed 0
+    foreach strap $regular {
+      lassign $strap x net
+      set depth [expr {($x - $end) * $direction}]
+      if {$net eq "VDD" && $depth >= 0.06 && $depth <= 0.9} {
+        set fed 1
+      }
+    }
+    if {$fed} {
+      puts [format "pdn: %s row end %.3f already has a VDD strap within 0.9 um" $name $end]
+      continue
+    }
+    set placed ""
+    set best ""
+    for {set depth 0.12} {$depth <= 0.84} {set depth [expr {$depth + 0.018}]} {
+      set x [expr {round(($end + $direction * $depth) * 1000.0) / 1000.0}]
+      set clear 1
+      foreach strap $regular {
+        if {abs([lindex $strap 0] - $x) < 0.32} {
+          set clear 0
+        }
+      }
+      if {$clear && ($best eq "" || abs($depth - 0.3) < $best)} {
+        set placed $x
+        set best [expr {abs($depth - 0.3)}]
+      }
+    }
+    if {$placed eq ""} {
+      error "pdn: no room for a VDD strap within 0.9 um of the row end $end beside $name"
+    }
+    lappend regular [list $placed VDD]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.7 -offset [expr {$placed - $core_left}] \
+      -number_of_straps 1 -nets VDD
+    puts [format "pdn: %s row end %.3f gets a VDD strap at %.3f" $name $end $placed]
+  }
+}
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

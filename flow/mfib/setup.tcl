@@ -1,5 +1,8 @@
 set DESIGN_NAME mfib
 
+# the clock grade's values (constraints/mfib_grade.tcl)
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] constraints mfib_grade.tcl]
+
 set trie_master fakeram_256x64
 set bitmap_master fakeram7_64x256
 set way_master mfib_way

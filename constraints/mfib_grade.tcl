@@ -1,0 +1,27 @@
+# Clock grade
+# The constraints of both levels, and the layout scripts, are read for one
+# clock grade, which the environment variable MFIB_GRADE names: 1000 for the
+# 1.0 GHz releases (1.0 to 1.2), 1100 for the 1,100 MHz grade of release 1.3.
+# make sets it from GRADE, and the sign-off configurations from their modes'
+# variables. Unset, it is 1000. Each value that differs between the grades is
+# set here, once, and read by name.
+#
+# clk_period           the core clock's period in ps; every bound of one
+#                      core cycle takes it too
+# trie_row_end_straps  1 where the top's grid adds a VDD strap at each of the
+#                      spine's row ends beside a trie memory's clock pin;
+#                      the 1.0 GHz grid stays as released
+if {[info exists ::env(MFIB_GRADE)] && $::env(MFIB_GRADE) ne ""} {
+  set mfib_grade $::env(MFIB_GRADE)
+} else {
+  set mfib_grade 1000
+}
+if {$mfib_grade eq "1000"} {
+  set clk_period 1000
+  set trie_row_end_straps 0
+} elseif {$mfib_grade eq "1100"} {
+  set clk_period 909
+  set trie_row_end_straps 1
+} else {
+  error "constraints: no clock grade $mfib_grade (grades 1000 and 1100)"
+}

@@ -1,0 +1,36 @@
+# The top of the 1,100 MHz grade: the sources of release 1.2, synthesized and
+# laid out at a 909 ps clock, with the grade's way
+include = ["signoff/mfib_1100.limits.toml", "signoff/parts/mfib_top.toml"]
+design = "designs/mfib_1100.json"
+
+[files]
+synth = "build/synth_1100/mfib/synth.v"
+def = "build/mfib_1100/final.def"
+gds = "build/mfib_1100/final.gds"
+
+# the way's abstract and timing views, which the layout of the placed way
+# writes and an early run of the top reads
+[vars]
+way_views = "build/mfib_way_1100/views"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfib_io.sdc", "constraints/mfib_func.sdc"]
+vars = { MFIB_GRADE = "1100" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfib_io.sdc", "constraints/mfib_shift.sdc"]
+vars = { MFIB_GRADE = "1100" }
+
+[[macro]]
+name = "mfib_way"
+lef = "$way_views/mfib_way.lef"
+gds = "build/mfib_way_1100/final.gds"
+lib = { slow = "$way_views/mfib_way_ss.lib", typical = "$way_views/mfib_way_tt.lib", fast = "$way_views/mfib_way_ff.lib" }
+
+# Each way draws the power that its own whole sign-off run measured on the
+# workload, to be measured at the grade; until then 63.39 mW of the 1.0 GHz
+# way scaled with the clock.
+[power]
+macro_mw.mfib_way = 69.7
