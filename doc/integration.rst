@@ -883,6 +883,52 @@ ports to the way pins take up to 602.4 ps of the 1 ns between the top's
 4 ns budgets and the way's 5 ns ones. The clock pins of neighbouring ways
 arrive within 18.8 ps of each other, against 30 ps.
 
+The 1,100 MHz grade
+-------------------
+
+Release 1.3 delivers the block in a second grade for pipelines whose parser
+and replication engine run at 1.1 GHz. The grade has the function and ports
+of release 1.2 and runs ``clk`` at a period of 909 ps. ``pclk``,
+``sens_clk``, scan shift at 100 MHz, the outline, the pin edges and layers,
+the bump sites and the supplies are those of the sections above.
+
+The port budgets are the specification's figures at both grades:
+``req_`` inputs valid 450 ps after the clock, ``req_rpf_iif`` 550 ps, and
+``res_`` outputs needed 400 ps before the next clock. The APB budgets stay at
+4 ns. Much of each request and result budget is wire between this block and
+its neighbours, and the unicast field crosses a whole block, so it does not
+shrink with the clock. The request and result registers stand at the pins,
+and at 909 ps at least 329 ps is left inside the block after the setup
+uncertainty (*Specification*, section The 1,100 MHz grade). Inside the
+block, the way's outputs are needed 509 ps before the next edge instead of
+600 ps, and ``way_id`` is bounded to 909 ps. The other entries of section
+Partition port budgets hold at both grades.
+
+A result follows its request by 13 cycles at both grades, which is 11.8 ns
+at 909 ps, and the parser may present a request every second cycle, 550 Mpps
+at 909 ps. The rules of section Request port hold in cycles. Way writes are
+paced by ``pclk``, which does not change, so one idle request slot in each
+120 core cycles still lets software write the ways at full speed.
+
+The power and static drop of the grade are computed with the memory
+estimates scaled with the clock, because a memory's power is almost all
+switching: 3.3 mW for each 256x128 memory and 1.65 mW for each 256x64 and
+64x256 memory. The sensor keeps its 0.5 mW on ``VDD_SENS``. The grade's top
+grid closes the gap at the trie memories' row ends that gives the worst
+``VDD`` point of the 1.0 GHz top (section Power on the workload).
+
+The grade's way is a hardened block of its own, synthesized and laid out
+for 909 ps, with its own LEF, Liberty, GDS and netlist. It keeps the name
+``mfib_way``, so the views of the two grades cannot be told apart by cell
+name. A chip must take the top, the way and all their views from the
+package of one grade, and never place a 1.0 GHz way in the grade's top or
+the grade's way in a 1.0 GHz top. ``make GRADE=1100 handoff`` builds the
+grade's package in ``build/handoff_1100``.
+
+The clock insertions, slacks, port budget figures, power and static drop in
+the sections above were measured on the 1.0 GHz layouts and do not apply to
+the grade. Its own figures come from the grade's sign-off runs.
+
 Known limits
 ------------
 

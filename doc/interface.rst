@@ -20,7 +20,7 @@ Clocks and resets
      - Frequency
      - Use
    * - ``clk``
-     - 1.0 GHz
+     - 1.0 GHz, or 1.1 GHz (909 ps) in the 1,100 MHz grade
      - core: request, ways, trie, merges, command execution
    * - ``pclk``
      - 100 MHz
@@ -38,6 +38,10 @@ Clocks and resets
 The three clocks are asynchronous to one another. Every flip-flop resets
 synchronously. In scan shift (``scan_en`` high) all three clocks run at
 100 MHz.
+
+The 1,100 MHz grade of release 1.3 has the RTL of release 1.2, so every
+cycle rule of this manual holds at both grades. Only the period of ``clk``
+differs.
 
 Request and result ports
 ------------------------
@@ -112,7 +116,8 @@ A request presented in the cycle right after an accepted request is dropped.
 It returns no result and increments ``DROP_COUNT``. A dropped request does not
 make the next cycle's request too early, so requests in cycles 1, 2 and 3 give
 results for the first and third. Requests spaced two cycles apart are all
-accepted, which is 500 million lookups a second.
+accepted, which is 500 million lookups a second at 1.0 GHz and 550 million
+in the 1,100 MHz grade.
 
 Lookup
 ------

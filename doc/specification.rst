@@ -840,6 +840,183 @@ therefore be built from SLVT cells. They hold about 4,000 cells in each way,
 about 16% of the cells of the design, which stays under the SLVT limit. The
 plan puts no path deeper than 15 gate levels, inside about 20 levels a cycle.
 
+The 1,100 MHz grade
+~~~~~~~~~~~~~~~~~~~
+
+The 1,100 MHz grade is a second implementation of the engine for pipelines
+whose parser and replication engine run at 1.1 GHz. Its RTL is that of
+release 1.2, the RTL in ``rtl/`` with the patches in ``eco/`` applied. Both
+levels are synthesized and laid out anew for a ``clk`` period of 909 ps,
+starting from the outline, pins, partitions, memory places and scan
+structure of release 1.1. The layouts of the 1.0 GHz releases are not
+changed by the grade. ``make GRADE=1100`` builds the grade, and its limits
+stand in ``signoff/mfib_way_1100.limits.toml`` and
+``signoff/mfib_1100.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz
+     - 1,100 MHz grade
+   * - ``clk`` period
+     - 1,000 ps
+     - 909 ps
+   * - ``req_`` inputs
+     - 450 ps after the clock, ``req_rpf_iif`` 550 ps
+     - the same
+   * - ``res_`` outputs
+     - 400 ps before the next clock
+     - the same
+   * - way inputs at the pin
+     - valid 0.45 ns after the clock
+     - the same
+   * - way outputs at the pin
+     - valid 0.40 ns after the clock (output delay 600 ps)
+     - the same (output delay 509 ps)
+   * - bounds of one core cycle (``clk`` to ``pclk`` and back, ``rst_n``,
+       ``way_id``)
+     - 1,000 ps
+     - 909 ps
+   * - memory power, ``fakeram_256x128``
+     - 3.0 mW
+     - 3.3 mW
+   * - memory power, ``fakeram_256x64`` and ``fakeram7_64x256``
+     - 1.5 mW
+     - 1.65 mW
+   * - latency
+     - 13 cycles (13.0 ns)
+     - 13 cycles (11.8 ns)
+   * - lookup rate, one request every two cycles
+     - 500 Mpps
+     - 550 Mpps
+
+The other entries of section Budgets hold at the grade as they stand:
+``pclk``, ``sens_clk``, the APB and sensor budgets, scan shift at 100 MHz,
+the clock uncertainty (30 ps setup, 8 ps hold), the on-chip variation and
+memory derates, the 30 ps clock offset across a partition boundary and the
+SLVT limit. The corners, the routing layers, the shares of the IR budget,
+the utilization and the outline are also unchanged. The latency limit stays
+at 14 cycles.
+
+The port delays of the request and result ports are not scaled with the
+clock. Much of each is wire between this block and its neighbours, and the
+unicast field crosses a whole block on its way in. That wire does not
+shrink when the clock does. The request and result registers stand at the
+pins, so inside the engine each of these paths is a short wire to or from
+one register. After the 30 ps setup uncertainty the cycle leaves it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay (ps)
+     - Left at 1,000 ps (ps)
+     - Left at 909 ps (ps)
+   * - ``req_rpf_iif``
+     - 550
+     - 420
+     - 909 - 550 - 30 = 329
+   * - other ``req_`` inputs
+     - 450
+     - 520
+     - 909 - 450 - 30 = 429
+   * - ``res_`` outputs
+     - 400
+     - 570
+     - 909 - 400 - 30 = 479
+
+A path between two registers has 909 - 30 = 879 ps, against 970 ps at
+1.0 GHz.
+
+The same holds at the way's pins. The channel wire and the clock offset
+between two ways do not shrink either, so the way's inputs keep their 450 ps
+budget and its outputs must still be valid 400 ps after the clock. The way's
+output delay becomes 909 - 400 = 509 ps, and the way's paths to its outputs
+keep the 370 ps that they have at 1.0 GHz. A way-to-way path gets
+909 - 450 = 459 ps inside the receiving way (550 ps at 1.0 GHz), or 429 ps
+after the setup uncertainty. Hold does not depend on the period, and the
+early budgets and output hold budgets of section Early budgets of the way
+keep their figures. ``make port-budgets`` checks them at both ends of each
+way net on the grade's layouts.
+
+The memory read paths of section Memory read paths keep their budgets, since
+each is a sum of cell and memory delays, variation and uncertainty. Their
+margins shrink by 91 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget (ps)
+     - Margin at 1,000 ps (ps)
+     - Margin at 909 ps (ps)
+   * - way address
+     - 936
+     - 64
+     - -27
+   * - way read
+     - 341
+     - 659
+     - 568
+   * - way compare
+     - 860
+     - 140
+     - 49
+   * - trie step
+     - 621
+     - 379
+     - 288
+   * - trie check
+     - 824
+     - 176
+     - 85
+   * - bitmap
+     - 761
+     - 239
+     - 148
+
+By these estimates the way address path misses by 27 ps. The layouts of
+release 1.1 show a different order. There the latest path is the slot
+compare, from a bucket register to the D pin of a ``near_res_data``
+register, at +63 ps flat and +73.8 ps in the way's own sign-off run, and
+its last cell is a 35 ps hold cell. Taken 91 ps shorter, the cycle leaves
+it about 28 ps short flat and 17 ps short in the way. The top's own worst
+path has +116.9 ps at 1.0 GHz and keeps about +26 ps. The grade is closed in this order, each step judged on the
+placed and then the routed layouts, and the first placed run gives each
+step its share of the miss:
+
+#. Hold at its cause. A register whose D pin limits setup gets no hold cell
+   on that path, and the short path that needs the hold is mended on its own
+   branch or at its clock.
+#. SLVT cells on the cones that miss (the slot compare, the result
+   selection and any spine path under 30 ps of slack), within the 28% limit.
+   At 1.0 GHz a way holds 10.7% SLVT cells and the engine 9.3%.
+#. Placement and sizing against the 909 ps clock from the first run, with
+   the bucket registers at the memory outputs and the result registers at
+   the pins.
+
+No RTL change is planned. If paths still miss after these steps, a retiming
+patch adds one stage to the way's compare, and the same stage to the spine's
+alignment of the way results, to the tag pipeline and to the trie's delay.
+The latency then becomes 14 cycles, the most that the parser allows. The
+patch applies to a copy of its own, because the copy with ``eco/`` applied
+is the equivalence reference of release 1.2.
+
+The memory power estimates are the 1.0 GHz figures of section Power scaled
+with the clock, because a memory's power is almost all switching. The
+memory loads then draw 40 x 3.3 + 7 x 1.65 = 143.55 mW, or 205 mA from
+``VDD`` at 0.7 V, against 186 mA at 1.0 GHz. The sensor stays at 0.5 mW.
+
+The grade's top adds one ``VDD`` strap of M5 at each of the spine's row ends
+beside the clock pin of trie levels 1, 3, 4 and 5. At these ends the rail
+runs 1.95 to 2.49 um past its last via stack, and the memory's clock
+buffers stand on them (run record Top static drop in release 1.1). Each
+strap stands within 0.9 um of its row end. Levels 0 and 2 already have a
+strap that close. The grade draws about a tenth more power, and a new
+layout is not given a known gap. The grid of the 1.0 GHz top stays as it
+is.
+
 Status
 ------
 
@@ -848,6 +1025,10 @@ rebuilds the layouts of that release. Release 1.2 is that RTL with the
 patches in ``eco/`` applied, and its layout is a functional ECO on the routed
 top of release 1.1 (run record Reverse-path ECO). The way is that of release
 1.1.
+
+Release 1.3 adds the 1,100 MHz grade, the function of release 1.2 laid out
+anew for a 909 ps clock (section The 1,100 MHz grade). The 1.0 GHz releases
+are built as before.
 
 The RTL is frozen at commit 732e7a2, after the bench found trie and bitmap
 writes overtaking lookups and the cleared bit set again after a short APB
