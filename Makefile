@@ -116,7 +116,7 @@ $(way)/4_cts.sum: $(way_common) flow/mfib_way/cts.tcl constraints/mfib_way_hold_
 $(way)/4_cts.odb: $(way)/4_cts.sum
 	$(call layout,$(way_env),flow/mfib_way/cts.tcl,$(way)/logs/4_cts.log)
 
-$(way)/5_route.sum: $(way_common) flow/mfib_way/route.tcl constraints/mfib_way_hold_repair.sdc $(way)/4_cts.odb
+$(way)/5_route.sum: $(way_common) flow/eco.tcl flow/mfib_way/route.tcl constraints/mfib_way_hold_repair.sdc $(way)/4_cts.odb
 $(way)/5_route.odb: $(way)/5_route.sum
 	$(call layout,$(way_env),flow/mfib_way/route.tcl,$(way)/logs/5_route.log)
 

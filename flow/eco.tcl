@@ -186,12 +186,16 @@ proc eco_place_and_route {resized reroute drc_report} {
   puts "eco: [llength [lsort -unique $touched]] cells changed or moved, [llength $nets] nets routed again"
   global_route -end_incremental
 
-  # The router can leave a few violations where a rerouted net meets its
-  # neighbours. The nets that it names lose their wires and are routed
-  # again. Where that leaves a knot of violations in one spot, the next
-  # tries also free every net of the cells within 2 um (then 4 um) of each
-  # violation, so that the router can lay the spot out anew. At most four
-  # tries.
+  eco_route_clean $drc_report
+}
+
+# The router can leave a few violations where a rerouted net meets its
+# neighbours. The nets that it names lose their wires and are routed again.
+# Where that leaves a knot of violations in one spot, the next tries also
+# free every net of the cells within 2 um (then 4 um) of each violation, so
+# that the router can lay the spot out anew. At most four tries.
+proc eco_route_clean {drc_report} {
+  set block [ord::get_db_block]
   set tries 0
   while {1} {
     detailed_route -output_drc $drc_report

@@ -1,6 +1,6 @@
 checks_dir := build/checks$(grade)
 flat_dir := build/flat$(grade)
-SIGNOFF_TOP_DIR ?= build/signoff/mfib_eco1
+SIGNOFF_TOP_DIR ?= build/signoff/$(notdir $(release_top))
 
 .PHONY: checks check-targets check-way-targets check-top-targets check-sensor flat-timing clock-report
 .PHONY: hold-groups hold-way-groups hold-top-groups

@@ -39,8 +39,12 @@ write_timing_summary 5_1_grt
 save_stage 5_1_grt
 
 # detailed route
+# A knot of violations that the first route leaves in the band is routed
+# again as the ECO stage does it: the 1,100 MHz grade's first route left
+# one short at (75.0, 84.7), where the way of run v1 had its knot.
+source $flow_dir/eco.tcl
 set drc_report $reports_dir/5_route_drc.rpt
-detailed_route -output_drc $drc_report
+eco_route_clean $drc_report
 save_stage 5_route
 
 set violations [regexp -all {violation type:} [read_file $drc_report]]
