@@ -97,7 +97,7 @@ release_top_env = $(top_env) RESULTS_DIR=$(release_top) REPORTS_DIR=$(release_to
 layout = mkdir -p $(dir $(3)) && env $(1) $(PNR) $(PNR_FLAGS) $(2) 2>&1 | tee $(3)
 
 # way partition
-way_common := flow/common.tcl flow/mfib_way/setup.tcl $(WAY_SDC)
+way_common := flow/common.tcl flow/mfib_way/setup.tcl constraints/mfib_grade.tcl $(WAY_SDC)
 
 $(way)/1_floorplan.sum: $(way_common) flow/scan_swap.tcl flow/mfib_way/floorplan.tcl $(WAY_NETLIST)
 $(way)/1_floorplan.odb: $(way)/1_floorplan.sum
@@ -166,7 +166,7 @@ $(placed_views_dir)/mfib_way_%.lib: $(way)/3_place.odb flow/mfib_way/timing_mode
 	$(call layout,$(way_env) SDC_FILE="$(WAY_VIEW_SDC)" CORNER=$* VIEW_STAGE=3_place VIEW_DIR=$(placed_views_dir),flow/mfib_way/timing_model.tcl,$(way)/logs/placed_timing_model_$*.log)
 
 # top
-top_common := flow/common.tcl flow/mfib/setup.tcl $(TOP_SDC) $(way_views) $(SENSOR_LEF) $(SENSOR_LIB)
+top_common := flow/common.tcl flow/mfib/setup.tcl constraints/mfib_grade.tcl $(TOP_SDC) $(way_views) $(SENSOR_LEF) $(SENSOR_LIB)
 
 $(top)/1_floorplan.sum: $(top_common) flow/scan_swap.tcl flow/mfib/floorplan.tcl $(TOP_NETLIST)
 $(top)/1_floorplan.odb: $(top)/1_floorplan.sum

@@ -1,4 +1,7 @@
 set DESIGN_NAME mfib_way
+
+# the clock grade's values (constraints/mfib_grade.tcl)
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] constraints mfib_grade.tcl]
 set sram_master fakeram_256x128
 # port budgets that hold repair takes in place of the true ones
 set repair_sdc [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] constraints mfib_way_hold_repair.sdc]
