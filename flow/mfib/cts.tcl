@@ -106,6 +106,48 @@ estimate_parasitics -placement
 # u_way1 32.8 ps after the spine's mean at FF where flat timing gave at most
 # 21.8 ps across its boundaries. The 30 ps bound of the partition
 # boundaries is held on the routed levels by make clock-report.
+# way clock pins
+# The tree builder balances each way by its view's insertion delay only
+# roughly. It left the grade's outer ways u_way0 and u_way2 49.2 and 44.5 ps
+# before the spine's mean at SS (the first build of release 1.1 had one
+# 40 ps early), against the 30 ps bound across the partition boundaries. A
+# way more than 25 ps early at SS gets a clock buffer ahead of its pin, one
+# a round, for at most three rounds (the 1.0 GHz tree had none over 21.8 ps).
+proc way_clock_offset {way corner} {
+  global way_master
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ni [list $way_master fakeram_256x64 fakeram7_64x256]} {
+      set total [expr {$total + [clock_latency $pin $corner]}]
+      incr count
+    }
+  }
+  set pin [get_pins $way/clk]
+  return [expr {[clock_latency $pin $corner] + [clock_tree_path $way_master $corner] - $total / $count}]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set early {}
+  foreach inst [instances_of $way_master] {
+    set offset [way_clock_offset [$inst getName] SS]
+    if {$offset < -25.0} {
+      lappend early [$inst getName]
+      puts [format "cts: %s clock %+.1f ps from the mean at SS, one more buffer" [$inst getName] $offset]
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach way $early {
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $way/clk] \
+      -buffer_name way_clock -net_name way_clock]
+    set_dont_touch $buffer
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_balance $way_master [list $trie_master $bitmap_master] 45 25
 report_clock_skew -digits 1
 
