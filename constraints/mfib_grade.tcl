@@ -26,7 +26,7 @@ if {$mfib_grade eq "1000"} {
 } elseif {$mfib_grade eq "1100"} {
   set clk_period 909
   set trie_row_end_straps 1
-  set key_clock_floor 10.0
+  set key_clock_floor ""
 } else {
   error "constraints: no clock grade $mfib_grade (grades 1000 and 1100)"
 }
