@@ -11,9 +11,10 @@
 # trie_row_end_straps  1 where the top's grid adds a VDD strap at each of the
 #                      spine's row ends beside a trie memory's clock pin;
 #                      the 1.0 GHz grid stays as released
-# key_clock_floor      the way's key registers are clocked at least this
-#                      many ps after the registers' mean at FF, or "" for
-#                      the tree as built; the 1.0 GHz way stays as released
+# key_clock_floor      the way's key registers, clocked earlier than this
+#                      many ps after the registers' mean at FF, get one
+#                      clock buffer per leaf; "" leaves the tree as built,
+#                      as the 1.0 GHz way stays
 if {[info exists ::env(MFIB_GRADE)] && $::env(MFIB_GRADE) ne ""} {
   set mfib_grade $::env(MFIB_GRADE)
 } else {
@@ -26,7 +27,7 @@ if {$mfib_grade eq "1000"} {
 } elseif {$mfib_grade eq "1100"} {
   set clk_period 909
   set trie_row_end_straps 1
-  set key_clock_floor ""
+  set key_clock_floor 0.0
 } else {
   error "constraints: no clock grade $mfib_grade (grades 1000 and 1100)"
 }

@@ -29,8 +29,8 @@ lef = "$way_views/mfib_way.lef"
 gds = "build/mfib_way_1100/final.gds"
 lib = { slow = "$way_views/mfib_way_ss.lib", typical = "$way_views/mfib_way_tt.lib", fast = "$way_views/mfib_way_ff.lib" }
 
-# Each way draws the power that its own whole sign-off run measured on the
-# workload, to be measured at the grade; until then 63.39 mW of the 1.0 GHz
-# way scaled with the clock.
+# Each way draws the power that the grade's own whole sign-off run of the
+# way measured on the workload, 69.33 mW at TT. That run is written outside
+# build/signoff, where the top would otherwise look for it.
 [power]
-macro_mw.mfib_way = 69.7
+macro_mw.mfib_way = 69.33

@@ -113,6 +113,10 @@ estimate_parasitics -placement
 # 40 ps early), against the 30 ps bound across the partition boundaries. A
 # way more than 25 ps early at SS gets a clock buffer ahead of its pin, one
 # a round, for at most three rounds (the 1.0 GHz tree had none over 21.8 ps).
+# The way is measured by its registers' mean clock arrival from its pin,
+# which its view records, since its longest clock path can stand well past
+# the mean (the grade's way with its key registers' buffers: 207.3 ps
+# against 189.3 ps at SS).
 proc way_clock_offset {way corner} {
   global way_master
   set total 0.0
@@ -124,7 +128,7 @@ proc way_clock_offset {way corner} {
     }
   }
   set pin [get_pins $way/clk]
-  return [expr {[clock_latency $pin $corner] + [clock_tree_path $way_master $corner] - $total / $count}]
+  return [expr {[clock_latency $pin $corner] + [way_register_mean $way_master] - $total / $count}]
 }
 
 for {set round 1} {$round <= 3} {incr round} {

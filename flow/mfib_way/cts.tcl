@@ -238,13 +238,15 @@ check_sram_clocks $sram_master 25
 # The key registers at the near pins launch the far key outputs and the
 # channels' key copies, and capture inputs with over 200 ps of setup slack.
 # Clocked early against the registers' mean at FF, they ask for hold cells
-# on those outputs and copies, which then cost setup: the first build of the
-# 1,100 MHz grade put them 3.3 ps after the mean and took 221 output and 61
-# copy hold cells, against 124 and none at 1.0 GHz with the registers
-# 13.5 ps after it. Where the grade sets key_clock_floor and the registers
-# stand less than that after the mean, each leaf net's key registers get a
-# clock buffer of their own ahead of them, once, which moves them by about
-# one buffer delay (the port-register bound is 30 ps).
+# on those outputs and copies, and the first build of the 1,100 MHz grade,
+# which clocked them 3.3 ps after the mean (13.5 ps at 1.0 GHz), took 221
+# output and 61 copy hold cells and left a knot in the band that the slew
+# ECO could not route. Where the grade sets key_clock_floor and the
+# registers stand earlier than that against the mean (by their clock
+# latency, early and late averaged), each leaf net's key registers get one
+# BUFx12f of their own, the smallest step of the clock buffers (about 7 ps
+# at FF). A BUFx4f took them about 20 ps past the mean after repair, and the
+# key inputs then took 262 hold cells.
 proc register_offset {pattern corner} {
   set total 0.0
   set count 0
@@ -279,7 +281,7 @@ if {$key_clock_floor ne "" && $key_offset < $key_clock_floor} {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
   }
   dict for {net pins} $leaves {
-    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
       -buffer_name key_clock -net_name key_clock]
     set_dont_touch $buffer
   }
