@@ -11,10 +11,9 @@
 # trie_row_end_straps  1 where the top's grid adds a VDD strap at each of the
 #                      spine's row ends beside a trie memory's clock pin;
 #                      the 1.0 GHz grid stays as released
-# key_clock_floor      the way's key registers, clocked earlier than this
-#                      many ps after the registers' mean at FF, get one
-#                      clock buffer per leaf; "" leaves the tree as built,
-#                      as the 1.0 GHz way stays
+# way_slew_margin      slew margin of the way's repair on global routes, in
+#                      percent, or "" for the router's default, as the
+#                      1.0 GHz way stays
 if {[info exists ::env(MFIB_GRADE)] && $::env(MFIB_GRADE) ne ""} {
   set mfib_grade $::env(MFIB_GRADE)
 } else {
@@ -23,11 +22,11 @@ if {[info exists ::env(MFIB_GRADE)] && $::env(MFIB_GRADE) ne ""} {
 if {$mfib_grade eq "1000"} {
   set clk_period 1000
   set trie_row_end_straps 0
-  set key_clock_floor ""
+  set way_slew_margin ""
 } elseif {$mfib_grade eq "1100"} {
   set clk_period 909
   set trie_row_end_straps 1
-  set key_clock_floor 0.0
+  set way_slew_margin 10
 } else {
   error "constraints: no clock grade $mfib_grade (grades 1000 and 1100)"
 }

@@ -23,14 +23,17 @@ name = "shift"
 sdc = ["constraints/mfib_io.sdc", "constraints/mfib_shift.sdc"]
 vars = { MFIB_GRADE = "1100" }
 
+# the grade's way is signed off in build/signoff/mfib_way_1100, not under
+# the macro's own name
 [[macro]]
 name = "mfib_way"
 lef = "$way_views/mfib_way.lef"
 gds = "build/mfib_way_1100/final.gds"
+report = "build/signoff/mfib_way_1100/report.json"
 lib = { slow = "$way_views/mfib_way_ss.lib", typical = "$way_views/mfib_way_tt.lib", fast = "$way_views/mfib_way_ff.lib" }
 
 # Each way draws the power that the grade's own whole sign-off run of the
-# way measured on the workload, 69.33 mW at TT. That run is written outside
+# way measured on the workload, 69.20 mW at TT. That run is written outside
 # build/signoff, where the top would otherwise look for it.
 [power]
-macro_mw.mfib_way = 69.33
+macro_mw.mfib_way = 69.20

@@ -13,8 +13,8 @@ gds = "build/mfib_way_1100/final.gds"
 [frozen]
 start = "build/mfib_way_1100/5_route.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["hold5540", "hold5541", "hold5546", "hold5548", "hold5550", "hold5552", "hold5553", "hold5554", "hold5555", "hold5556", "hold5557", "hold5558"]
-reason = "the ECO stage may only resize drivers and reroute nets; on this layout it sized up twelve hold cells ahead of key register D pins whose wires broke the slew limit"
+except = ["load_slew4448"]
+reason = "the ECO stage may only resize drivers and reroute nets; on this layout it sized up one driver whose net the router led round the SRAMs"
 
 [[mode]]
 name = "func"

@@ -106,17 +106,20 @@ estimate_parasitics -placement
 # u_way1 32.8 ps after the spine's mean at FF where flat timing gave at most
 # 21.8 ps across its boundaries. The 30 ps bound of the partition
 # boundaries is held on the routed levels by make clock-report.
+
 # way clock pins
 # The tree builder balances each way by its view's insertion delay only
-# roughly. It left the grade's outer ways u_way0 and u_way2 49.2 and 44.5 ps
+# roughly, and the repairs after the tree move clock branches by some 10 ps
+# more. The grade's first tree left u_way0 and u_way2 49.2 and 44.5 ps
 # before the spine's mean at SS (the first build of release 1.1 had one
-# 40 ps early), against the 30 ps bound across the partition boundaries. A
-# way more than 25 ps early at SS gets a clock buffer ahead of its pin, one
-# a round, for at most three rounds (the 1.0 GHz tree had none over 21.8 ps).
-# The way is measured by its registers' mean clock arrival from its pin,
-# which its view records, since its longest clock path can stand well past
-# the mean (the grade's way with its key registers' buffers: 207.3 ps
-# against 189.3 ps at SS).
+# 40 ps early), against the flow's 45 ps guard and the 30 ps bound across
+# the partition boundaries. A way more than 30 ps early at SS gets a clock
+# buffer ahead of its pin, one a round, for at most three rounds. At a
+# trigger of 25 ps, run g-7 buffered u_way2 at 28.9 ps early and the routed
+# layout clocked it 26 ps after the west ways at SS. The 1.0 GHz tree had
+# no way pin more than 21.8 ps early. A way is measured by its registers'
+# mean clock arrival from its pin, which its view records, since its
+# longest clock path can stand well past the mean.
 proc way_clock_offset {way corner} {
   global way_master
   set total 0.0
@@ -135,7 +138,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set early {}
   foreach inst [instances_of $way_master] {
     set offset [way_clock_offset [$inst getName] SS]
-    if {$offset < -25.0} {
+    if {$offset < -30.0} {
       lappend early [$inst getName]
       puts [format "cts: %s clock %+.1f ps from the mean at SS, one more buffer" [$inst getName] $offset]
     }

@@ -233,63 +233,6 @@ free_scan_inputs
 estimate_parasitics -placement
 
 check_sram_clocks $sram_master 25
-
-# key registers' clock
-# The key registers at the near pins launch the far key outputs and the
-# channels' key copies, and capture inputs with over 200 ps of setup slack.
-# Clocked early against the registers' mean at FF, they ask for hold cells
-# on those outputs and copies, and the first build of the 1,100 MHz grade,
-# which clocked them 3.3 ps after the mean (13.5 ps at 1.0 GHz), took 221
-# output and 61 copy hold cells and left a knot in the band that the slew
-# ECO could not route. Where the grade sets key_clock_floor and the
-# registers stand earlier than that against the mean (by their clock
-# latency, early and late averaged), each leaf net's key registers get one
-# BUFx12f of their own, the smallest step of the clock buffers (about 7 ps
-# at FF). A BUFx4f took them about 20 ps past the mean after repair, and the
-# key inputs then took 262 hold cells.
-proc register_offset {pattern corner} {
-  set total 0.0
-  set count 0
-  set matched 0.0
-  set matches 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
-      continue
-    }
-    set latency [clock_latency $pin $corner]
-    set total [expr {$total + $latency}]
-    incr count
-    if {[string match $pattern [get_full_name [$pin instance]]]} {
-      set matched [expr {$matched + $latency}]
-      incr matches
-    }
-  }
-  if {$matches == 0} {
-    error "clock: no register matches $pattern"
-  }
-  return [expr {$matched / $matches - $total / $count}]
-}
-
-if {$key_clock_floor ne ""} {
-  set key_offset [register_offset {key_data\[*} FF]
-  puts [format "clock: key registers %+.1f ps from the mean at FF" $key_offset]
-}
-if {$key_clock_floor ne "" && $key_offset < $key_clock_floor} {
-  set leaves [dict create]
-  foreach cell [get_cells {key_data[*}] {
-    set pin [get_pins -of_objects $cell -filter "is_clock"]
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  dict for {net pins} $leaves {
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
-      -buffer_name key_clock -net_name key_clock]
-    set_dont_touch $buffer
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "clock: %d key clock buffers, key registers now %+.1f ps from the mean at FF" \
-    [dict size $leaves] [register_offset {key_data\[*} FF]]
-}
 report_clock_skew -digits 1
 
 # repair at both corners

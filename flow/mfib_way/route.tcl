@@ -18,9 +18,13 @@ write_timing_summary 5_1_grt_before_repair
 
 # repair on global routes
 # Only the global routes show the detours around the SRAMs, which the
-# placement estimates leave out.
+# placement estimates leave out. A net that comes out over the slew limit
+# once extracted goes to the ECO stage, whose reroutes through the band's
+# crowded column left 272 violations in the grade's run g-4, so the grade
+# repairs slew here with a margin.
 global_route -start_incremental
-repair_design {*}[router_options repair_design]
+set slew_margin [expr {$way_slew_margin eq "" ? {} : [list -slew_margin $way_slew_margin]}]
+repair_design {*}$slew_margin {*}[router_options repair_design]
 unset_dont_use [get_lib_cells HB*]
 repair_timing -setup -setup_margin 10
 # The port paths are repaired to 5 ps over their budgets, the rest to 15 ps
