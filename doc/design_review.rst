@@ -5,8 +5,9 @@ The plan was reviewed against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 12 come from the review of
 the first plan, rows A to C from a second review of the plan after those
 fixes, rows D to G from the review of the way's budget change of release
-1.1, and rows H to M from the review of the reverse-path ECO of release 1.2. Bench tests are runs of the top-level testbench, selected with
-``+test=NAME``.
+1.1, rows H to M from the review of the reverse-path ECO of release 1.2, and
+rows N to R from the review of the 1,100 MHz grade of release 1.3. Bench
+tests are runs of the top-level testbench, selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +220,51 @@ fixes, rows D to G from the review of the way's budget change of release
      - The cases stand inside the ``priority`` and ``parity`` runs.
      - the ECO configuration's design and bench checks (run signoff-7, and
        CI)
+   * - N
+     - Port delays scaled with the 909 ps clock (409, 500 and 364 ps) would
+       let a unicast field that still arrives 550 ps after the clock miss in
+       silicon while sign-off passes, since most of each budget is wire
+       between blocks.
+     - serious
+     - The grade keeps 450, 550 and 400 ps, and the way keeps its 450 ps
+       inputs and outputs valid 400 ps after the clock (output delay
+       509 ps).
+     - the grade's locked limits and its top's sdc and port checks (run
+       release-4)
+   * - O
+     - Removing the 35 ps hold cell in front of ``near_res_data`` does not
+       mend the short path that needs it, and the plan gave the other
+       closure steps no share of the foreseen miss.
+     - serious
+     - The first placed and routed runs give the worst paths of each group
+       and the share of each step. No hold cell stands within 85 ps of
+       setup at a D pin in the grade, and the way's output hold cells and
+       the tree's clock balance are the hold work.
+     - run records 1,100 MHz grade: starting point and 1,100 MHz grade:
+       closure
+   * - P
+     - A retiming stage added to the way alone would register the inner
+       way's result one probe early in the spine, and applied to the ECO's
+       copy it would change release 1.2's equivalence reference.
+     - serious
+     - No retiming patch is made: no path misses after the tree at either
+       level. The grade's testbench expects 13 cycles.
+     - bench: the grade's sources sign-off (13 cycles, 550 Mpps); run
+       release-4: release 1.2's ECO configuration passes unchanged
+   * - Q
+     - Comparing the rebuilt 1.0 GHz databases with an uncommitted build, or
+       with a GDS that carries a time stamp, proves nothing.
+     - minor
+     - The rebuild is compared with a build of 93e5c0f on the same machine,
+       and the GDS is streamed without a time stamp.
+     - run record 1,100 MHz grade: the 1.0 GHz rebuild (rebuild-1,
+       rebuild-2 and release-4)
+   * - R
+     - At 909 ps the testbench's half period rounds to 455 ps.
+     - minor
+     - No change. The workload figure is the edge count times the period
+       argument, and the RTL does not depend on the simulated period.
+     - bench: the grade's workload run reads 550 Mpps (CI)
 
 The first review also recomputed the widths of request, key, slot and result,
 the memory counts for each value of ``SLOTS``, the latency and the alignment of

@@ -982,26 +982,22 @@ compare, from a bucket register to the D pin of a ``near_res_data``
 register, at +63 ps flat and +73.8 ps in the way's own sign-off run, and
 its last cell is a 35 ps hold cell. Taken 91 ps shorter, the cycle leaves
 it about 28 ps short flat and 17 ps short in the way. The top's own worst
-path has +116.9 ps at 1.0 GHz and keeps about +26 ps. The grade is closed in this order, each step judged on the
-placed and then the routed layouts, and the first placed run gives each
-step its share of the miss:
+path has +116.9 ps at 1.0 GHz and keeps about +26 ps. The grade's
+layouts did not show that miss. The way's compare path met at placement and
+after the tree with no hold cell on it, and no RTL change is made, so the
+latency stays at 13 cycles (run records 1,100 MHz grade: starting point and
+1,100 MHz grade: closure).
 
-#. Hold at its cause. A register whose D pin limits setup gets no hold cell
-   on that path, and the short path that needs the hold is mended on its own
-   branch or at its clock.
-#. SLVT cells on the cones that miss (the slot compare, the result
-   selection and any spine path under 30 ps of slack), within the 28% limit.
-   At 1.0 GHz a way holds 10.7% SLVT cells and the engine 9.3%.
-#. Placement and sizing against the 909 ps clock from the first run, with
-   the bucket registers at the memory outputs and the result registers at
-   the pins.
-
-No RTL change is planned. If paths still miss after these steps, a retiming
-patch adds one stage to the way's compare, and the same stage to the spine's
-alignment of the way results, to the tag pipeline and to the trie's delay.
-The latency then becomes 14 cycles, the most that the parser allows. The
-patch applies to a copy of its own, because the copy with ``eco/`` applied
-is the equivalence reference of release 1.2.
+The settings that differ between the grades stand in
+``constraints/mfib_grade.tcl``: the period, the trie row-end straps below,
+and a 10% slew margin in the way's repair on global routes. A net that
+breaks the slew limit only once extracted goes to the way's ECO stage, and
+at 909 ps its reroutes through the band failed. The top's tree stage, at
+both grades, buffers a way's clock pin that stands more than 30 ps before
+the spine's registers at SS, because the tree builder left two of the
+grade's ways 44 to 49 ps early. No 1.0 GHz way pin stands more than 21.8 ps
+early, so the 1.0 GHz top is unchanged. SLVT cells are chosen by the repair
+within the 28% limit.
 
 The memory power estimates are the 1.0 GHz figures of section Power scaled
 with the clock, because a memory's power is almost all switching. The

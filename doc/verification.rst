@@ -207,6 +207,20 @@ the same key win, and that result passes, as *Interface* gives it. The
 displaced cases run on settled tables only, so a row write in flight meets
 the rule only through the model in the ``updates`` and ``random`` runs.
 
+The 1,100 MHz grade
+-------------------
+
+The grade's design descriptions run the same twelve runs on the RTL of
+release 1.2 with ``+period_ns=0.909``. The testbench's clock takes the period
+from that argument, and at its 1 ps resolution the half period rounds to
+455 ps, so the simulated clock runs at 910 ps. The RTL's behaviour does not
+depend on the simulated period, and the workload figure is the count of
+accepted requests over the edges that carry them, times the period argument.
+The grade's workload run reads 550 Mpps and 13 cycles (``signoff run
+signoff/mfib_1100.toml --only bench``, also in CI). No case is added for the
+grade, whose RTL and testbench are those of release 1.2, and the grade's
+whole sign-off runs measure coverage and draw mutants on them again.
+
 Coverage
 --------
 

@@ -72,3 +72,14 @@ signoff-7,mfib,6_final,0.116,0.000,0.012,0,0,224042,whole run of the ECO top (si
 release-3,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,release 1.2 from a fresh clone of 93e5c0f and an empty build folder: whole run and --release run SIGNOFF PASS with record 19 of 19; DEF and GDS equal to signoff-5
 release-3,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: the top of release 1.1 whole run and --release run SIGNOFF PASS; DEF and GDS equal to release-2
 release-3,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top whole run and --release run SIGNOFF PASS (31 passed with frozen goals levels and record); DEF and GDS equal to eco-1; make signoff exit 0 in 59 min with scan shift and four-state runs and make checks on the ECO top; make handoff 38 files
+g-1,mfib_way,5_route,0.006,0.000,0.015,116,1,29778,1100 MHz grade as first built (f1a6f88): 298 hold cells at the tree and 409 on global routes (81 and 204 at 1.0 GHz) with the key registers 3.3 ps after the mean at FF; route 718 s left one short at (75.0 84.7) and stopped the ECO stage's extraction
+g-2,mfib_way,6_final,0.068,0.000,0.015,,0,29778,a BUFx4f ahead of each leaf's key registers and the route stage's knot loop (620577b): route 196 s clean; whole sign-off SIGNOFF PASS 69.33 mW; 476 hold cells with 262 at the key inputs
+g-3,mfib,6_final,0.028,0.000,0.014,,0,224042,top on g-2's way with way pins 25 ps early buffered (9e294fb): flat timing met (+53 ps hold +5 ps); make clock-report missed at SS up to 58.6 ps against 30
+g-4,mfib_way,5_eco,,,,104,272,29778,the way's tree as built (c3e5966): route mended its knot in three routes; the slew ECO left 272 violations after five routes and stopped
+g-5,mfib_way,6_final,0.065,0.000,0.013,,0,29778,a BUFx12f per leaf of key registers (97cf2a1): route clean at the first try; 426 hold cells; sign-off run passed but for a stale frozen exception
+g-5,mfib,6_final,0.021,0.000,0.015,,0,224042,the top balances ways by their registers' mean: flat timing met (+33 ps); port budgets met; make clock-report missed at SS up to 39.8 ps on five boundaries
+g-6,mfib,6_final,,,,,0,224042,way pins balanced on global routes (not kept): result boundaries passed at SS and key boundaries missed up to 55.2 ps
+g-7,mfib_way,6_final,0.038,0.000,0.015,99,0,29778,the way's tree as built with a 10% slew margin on global routes: the ECO sized one driver; 406 hold cells; top: clock report missed at SS only spine to u_way2 key 42.1 ps
+g-8,mfib,6_final,0.020,0.000,0.017,,0,224042,g-7 with way pins 30 ps early buffered (d78f28d): make clock-report passed at SS (29.0 ps) and FF (23.0 ps); flat timing met (+27 ps hold +15 ps)
+rebuild-1,mfib,6_final,,,,,,224042,1.0 GHz layouts rebuilt at f1a6f88: way top and ECO top DEF and GDS equal to the build of 93e5c0f
+rebuild-2,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,make signoff-1000 at 9e294fb: DEF GDS and netlists equal to 93e5c0f's; way top and ECO top SIGNOFF PASS with the recorded figures

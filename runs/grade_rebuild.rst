@@ -1,0 +1,75 @@
+1,100 MHz grade: the 1.0 GHz rebuild
+====================================
+
+The grade changes files that the 1.0 GHz builds read: the constraints now
+take the period from ``constraints/mfib_grade.tcl``, the layout scripts read
+the grade's values from it, the way's route stage ends with the ECO stage's
+violation loop, and the top's tree stage balances a way pin that stands more
+than 25 ps early. Each such change leaves the 1.0 GHz commands as they were,
+or measures and finds nothing to do. The databases of release 1.2 must come
+out unchanged.
+
+Each rebuild ran from a fresh clone with an empty build folder on this
+machine, and its DEF and GDS were compared byte for byte with the build of
+93e5c0f that the release run of 1.2 made here (run release-3). The GDS is
+written without a time stamp (``scripts/stream_gds.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 of 93e5c0f (first 16)
+     - rebuild-1 (f1a6f88)
+     - rebuild-2 (9e294fb)
+   * - ``mfib_way/final.def``
+     - a267b49d3c02543e
+     - equal
+     - equal
+   * - ``mfib_way/final.gds``
+     - 2a8acc5ad87df6ca
+     - equal
+     - equal
+   * - ``mfib/final.def``
+     - 845b8a915310591e
+     - equal
+     - equal
+   * - ``mfib/final.gds``
+     - a9363dbb98694ca5
+     - equal
+     - equal
+   * - ``mfib_eco1/final.def``
+     - e1225ae3d3e78c95
+     - equal
+     - equal
+   * - ``mfib_eco1/final.gds``
+     - e0dc3ca85952e866
+     - equal
+     - equal
+
+rebuild-1 built the three layouts only (``make build/mfib_way/final.gds
+build/mfib/final.gds build/mfib_eco1/final.gds``, about 20 minutes), and the
+synthesized netlists of both levels were equal too.
+
+rebuild-2 ran ``make signoff-1000`` at 9e294fb, after the grade's changes
+to the way's route and tree stages and the top's tree stage: the three
+layouts, their whole sign-off runs, the scan shift and four-state runs of the
+ECO top and ``make checks``. Its synthesized netlists (both levels and the
+ECO's copy) equal those of 93e5c0f, and its sign-off figures equal the
+recorded ones of ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figures of rebuild-2
+     - Recorded (signoff-5, signoff-6, signoff-7)
+   * - way
+     - setup +73.755 ps, hold +11.113 ps, 63.456 mW, wire 277,849 um
+     - the same
+   * - top of release 1.1
+     - setup +116.913 ps, hold +11.858 ps, 288.29 mW, wire 360,868 um
+     - the same
+   * - ECO top of release 1.2
+     - setup +115.897 ps, hold +11.883 ps, 288.29 mW, 6,998 synthesized
+       cells; SIGNOFF PASS with its frozen check and goals
+     - the same
