@@ -280,7 +280,7 @@ README_DEF ?= $(top)/3_place.def
 .PHONY: readme-picture
 readme-picture:
 	QT_QPA_PLATFORM=offscreen RESOLUTION=0.7 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(README_DEF) \
-	  IMAGE_FILE=doc/images/mfib_layout.png MACRO_LEFS="$(top_macro_lefs)" openroad -no_init -no_splash -exit \
+	  IMAGE_FILE=doc/images/mfib$(grade)_layout.png MACRO_LEFS="$(top_macro_lefs)" openroad -no_init -no_splash -exit \
 	  scripts/layout_picture.tcl 2>&1 | tail -1
 
 # the way's picture beside it in the integration notes
@@ -288,7 +288,7 @@ WAY_PICTURE_DEF ?= $(way)/final.def
 .PHONY: way-readme-picture
 way-readme-picture:
 	QT_QPA_PLATFORM=offscreen RESOLUTION=0.4 PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(WAY_PICTURE_DEF) \
-	  IMAGE_FILE=doc/images/mfib_way_layout.png MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  IMAGE_FILE=doc/images/mfib_way$(grade)_layout.png MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tail -1
 
 # sign-off of every level from the sources, the way first, then the top of
