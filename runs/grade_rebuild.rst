@@ -21,28 +21,35 @@ written without a time stamp (``scripts/stream_gds.py``).
      - SHA-256 of 93e5c0f (first 16)
      - rebuild-1 (f1a6f88)
      - rebuild-2 (9e294fb)
+     - release-4 (d78f28d)
    * - ``mfib_way/final.def``
      - a267b49d3c02543e
+     - equal
      - equal
      - equal
    * - ``mfib_way/final.gds``
      - 2a8acc5ad87df6ca
      - equal
      - equal
+     - equal
    * - ``mfib/final.def``
      - 845b8a915310591e
+     - equal
      - equal
      - equal
    * - ``mfib/final.gds``
      - a9363dbb98694ca5
      - equal
      - equal
+     - equal
    * - ``mfib_eco1/final.def``
      - e1225ae3d3e78c95
      - equal
      - equal
+     - equal
    * - ``mfib_eco1/final.gds``
      - e0dc3ca85952e866
+     - equal
      - equal
      - equal
 
@@ -73,3 +80,8 @@ recorded ones of ``runs/signoff.csv``:
      - setup +115.897 ps, hold +11.883 ps, 288.29 mW, 6,998 synthesized
        cells; SIGNOFF PASS with its frozen check and goals
      - the same
+
+release-4 (run record 1,100 MHz grade: release build release-4) ran ``make
+signoff`` at d78f28d on a replacement machine: the three 1.0 GHz layouts
+came out with the same SHA-256 as 93e5c0f's build above, and their sign-off
+figures equal the recorded ones.

@@ -83,3 +83,9 @@ g-7,mfib_way,6_final,0.038,0.000,0.015,99,0,29778,the way's tree as built with a
 g-8,mfib,6_final,0.020,0.000,0.017,,0,224042,g-7 with way pins 30 ps early buffered (d78f28d): make clock-report passed at SS (29.0 ps) and FF (23.0 ps); flat timing met (+27 ps hold +15 ps)
 rebuild-1,mfib,6_final,,,,,,224042,1.0 GHz layouts rebuilt at f1a6f88: way top and ECO top DEF and GDS equal to the build of 93e5c0f
 rebuild-2,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,make signoff-1000 at 9e294fb: DEF GDS and netlists equal to 93e5c0f's; way top and ECO top SIGNOFF PASS with the recorded figures
+release-4,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,1.0 GHz way rebuilt at d78f28d from a fresh clone on a new machine: DEF and GDS equal to 93e5c0f's build; SIGNOFF PASS with the recorded figures
+release-4,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: top of release 1.1 DEF and GDS equal; SIGNOFF PASS
+release-4,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top DEF and GDS equal; SIGNOFF PASS; scan four-state and make checks pass
+release-4,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,grade way: SIGNOFF PASS 69.203 mW wire 273934 um; 406 hold cells; SLVT 11.9%
+release-4,mfib_1100,6_final,0.020,0.000,0.016,0,0,224042,grade top: SIGNOFF FAIL electrical: near_res_pass_data[6] of each way 325 to 329 ps slew against 320 at SS; flat timing met; 4 port budgets missed by up to 2.9 ps hold; VDD drop 0.628%
+dev-1,mfib_way_1100,6_final,,,,,,29778,trial: buffers at the way's output pins; all 341 outputs overflowed global route (1853 edges); 98 port-only outputs routed to GDS; not signed off

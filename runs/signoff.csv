@@ -50,3 +50,20 @@ mfib_way,setup_slack_ns,0.073755
 mfib_way,synth_cells,7099
 mfib_way,timed_endpoints,13969
 mfib_way,wire_length_um,277849
+mfib_way_1100,bench_latency_cycles,13
+mfib_way_1100,bench_mpps,550
+mfib_way_1100,bench_traffic_end_ns,35315
+mfib_way_1100,bench_traffic_start_ns,20744
+mfib_way_1100,cell_area_um2,1873.44
+mfib_way_1100,core_area_um2,29697.3
+mfib_way_1100,die_area_um2,29778.2
+mfib_way_1100,excepted_endpoints,400
+mfib_way_1100,exceptions,7
+mfib_way_1100,hold_slack_ns,0.01509
+mfib_way_1100,max_delays_ns,0.909
+mfib_way_1100,period_ns,0.909
+mfib_way_1100,power_mw,69.203
+mfib_way_1100,setup_slack_ns,0.046285
+mfib_way_1100,synth_cells,7233
+mfib_way_1100,timed_endpoints,13969
+mfib_way_1100,wire_length_um,273934
