@@ -291,14 +291,26 @@ way-readme-picture:
 	  IMAGE_FILE=doc/images/mfib_way$(grade)_layout.png MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl 2>&1 | tail -1
 
-# sign-off of every level from the sources, the way first, then the top of
-# release 1.1 and the ECO's top, then the project's own checks on the ECO's
-# top, then the same for the 1,100 MHz grade's way and top; a failure stops
-# here and is the next work
+# sign-off of every level from the sources: at 1.0 GHz the way first, then
+# the top of release 1.1 and the ECO's top, then the project's own checks on
+# the ECO's top; for the 1,100 MHz grade its way and top and the checks on
+# them. The two share only the ECO's patched sources, which are made first;
+# then they build side by side, each on NUM_CORES threads, with their logs
+# in build/logs. The sign-off runs take turns through a lock, since each
+# --record rewrites runs/signoff.csv. A failure of either stops it and is the
+# next work.
 .PHONY: signoff signoff-1000 signoff-grade signoff-way signoff-top signoff-eco
+SIGNOFF_LOCK := flock $(CURDIR)/build/signoff.lock
 ifeq ($(GRADE),1000)
-signoff: signoff-1000
-	$(MAKE) --no-print-directory GRADE=1100 signoff-grade
+signoff: eco-source
+	mkdir -p build/logs
+	$(MAKE) --no-print-directory signoff-1000 > build/logs/signoff_1000.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=1100 signoff-grade > build/logs/signoff_1100.log 2>&1 & second=$$!; \
+	status=0; \
+	wait $$first || { status=1; echo "signoff: the 1.0 GHz part failed"; tail -n 40 build/logs/signoff_1000.log; }; \
+	wait $$second || { status=1; echo "signoff: the grade failed"; tail -n 40 build/logs/signoff_1100.log; }; \
+	grep -h "^SIGNOFF" build/logs/signoff_1000.log build/logs/signoff_1100.log; \
+	exit $$status
 
 signoff-1000: signoff-way signoff-top signoff-eco scan-sim xprop-sim scan-eco-sim xprop-eco-sim checks
 else
@@ -310,13 +322,13 @@ signoff-grade: signoff-way signoff-top scan-sim xprop-sim checks
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff-way: $(way)/final.gds $(way_views)
-	signoff run signoff/mfib_way$(grade).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	mkdir -p build && $(SIGNOFF_LOCK) signoff run signoff/mfib_way$(grade).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-way $(top)/final.gds
-	signoff run signoff/mfib$(grade).toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
+	mkdir -p build && $(SIGNOFF_LOCK) signoff run signoff/mfib$(grade).toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
 
 signoff-eco: signoff-way $(eco_top)/final.gds build/eco/synth/mfib/synth.v
-	signoff run signoff/mfib_eco1.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
+	mkdir -p build && $(SIGNOFF_LOCK) signoff run signoff/mfib_eco1.toml -j $(NUM_CORES) -D way_views=$(way)/views $(SIGNOFF_FLAGS)
 
 # hand-off package of the partition and the top
 include scripts/handoff.mk
