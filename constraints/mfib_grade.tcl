@@ -14,10 +14,9 @@
 # way_slew_margin      slew margin of the way's repair on global routes, in
 #                      percent, or "" for the router's default, as the
 #                      1.0 GHz way stays
-# way_output_buffers   1 where the way puts a buffer at the pin of each
-#                      output whose net runs from one driver to the pin
-#                      alone, so that the top sees a strong driver at the
-#                      pin; the 1.0 GHz way stays as released
+# way_output_slew      a limit in ps on the transition at the way's output
+#                      pins, which its repairs then meet, or "" for none, as
+#                      the 1.0 GHz way stays
 # way_key_hold         the way's far key outputs are held this many ps after
 #                      the clock (the negative of the output's early delay)
 # way_result_hold      the same for the near result outputs
@@ -30,14 +29,14 @@ if {$mfib_grade eq "1000"} {
   set clk_period 1000
   set trie_row_end_straps 0
   set way_slew_margin ""
-  set way_output_buffers 0
+  set way_output_slew ""
   set way_key_hold 60
   set way_result_hold 45
 } elseif {$mfib_grade eq "1100"} {
   set clk_period 909
   set trie_row_end_straps 1
   set way_slew_margin 10
-  set way_output_buffers 1
+  set way_output_slew 250
   set way_key_hold 68
   set way_result_hold 50
 } else {

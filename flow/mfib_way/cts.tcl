@@ -169,39 +169,6 @@ foreach bterm [$block getBTerms] {
 puts "cts: $port_buffers port buffers"
 detailed_placement
 
-# output buffers
-# Where the grade sets way_output_buffers, each output whose net runs from
-# one driver to the pin alone gets a buffer at its pin. Placement leaves the
-# driver where its inputs are, up to 80 um inside, and the way's timing view
-# then gives the top a pin of some 27 fF behind a small cell, which slews
-# past the limit at the top's SS corner (run release-4). Outputs that also
-# feed the way's own logic keep their nets: buffering them too drew those
-# nets out to the pin and back and overflowed global routing.
-if {$way_output_buffers} {
-  set output_buffers 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set net [$bterm getNet]
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
-      continue
-    }
-    if {[string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      continue
-    }
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] \
-      -location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]] \
-      -buffer_name output_buffer -net_name output_buffer]
-    set_dont_touch $buffer
-    incr output_buffers
-  }
-  puts "cts: $output_buffers output buffers"
-  detailed_placement
-}
-
 # Placement leaves long nets unbuffered. The scan enable is held by case
 # analysis here and must be buffered all the same, since shift mode uses it.
 repair_design {*}[router_options repair_design]
