@@ -15,11 +15,9 @@
 #                      percent, or "" for the router's default, as the
 #                      1.0 GHz way stays
 # way_output_slew      a limit in ps on the transition at the way's output
-#                      pins, which its repairs then meet, or "" for none, as
-#                      the 1.0 GHz way stays
-# way_key_hold         the way's far key outputs are held this many ps after
-#                      the clock (the negative of the output's early delay)
-# way_result_hold      the same for the near result outputs
+#                      pins, which the way's ECO stage on the routed layout
+#                      meets by sizing their drivers, or "" for none, as the
+#                      1.0 GHz way stays
 if {[info exists ::env(MFIB_GRADE)] && $::env(MFIB_GRADE) ne ""} {
   set mfib_grade $::env(MFIB_GRADE)
 } else {
@@ -30,15 +28,11 @@ if {$mfib_grade eq "1000"} {
   set trie_row_end_straps 0
   set way_slew_margin ""
   set way_output_slew ""
-  set way_key_hold 60
-  set way_result_hold 45
 } elseif {$mfib_grade eq "1100"} {
   set clk_period 909
   set trie_row_end_straps 1
   set way_slew_margin 10
   set way_output_slew 250
-  set way_key_hold 68
-  set way_result_hold 50
 } else {
   error "constraints: no clock grade $mfib_grade (grades 1000 and 1100)"
 }

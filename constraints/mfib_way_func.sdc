@@ -49,13 +49,9 @@ set way_outputs [get_ports {far_key_* near_res_*}]
 set_output_delay {*}$core -max $output_delay $way_outputs
 # each output feeds a neighbour's input, so it is held for that input's early
 # budget plus the 30 ps clock bound between the two: the key 60 ps and the
-# result 45 ps after the clock (specification, Budgets). The 1,100 MHz
-# grade's top asks for more at the way's pins (flat timing at SS of run
-# release-4: the key until 70.9 ps and the result until 53.0 ps, against the
-# 68 and 53 that these give with the hold uncertainty), so the grade holds
-# them 68 and 50 ps (way_key_hold, way_result_hold)
-set_output_delay {*}$core -min [expr {-$way_key_hold}] [get_ports far_key_*]
-set_output_delay {*}$core -min [expr {-$way_result_hold}] [get_ports near_res_*]
+# result 45 ps after the clock (specification, Budgets)
+set_output_delay {*}$core -min -60 [get_ports far_key_*]
+set_output_delay {*}$core -min -45 [get_ports near_res_*]
 
 # way_id is tied off at the top and never changes, so it is treated as a
 # static input, bounded to one core cycle

@@ -9,15 +9,12 @@
 # also takes the whole 30 ps clock bound against it. During hold repair
 # their early budgets are therefore taken 10 ps later than those of
 # constraints/mfib_way_func.sdc (inputs held 40 and 25 ps, outputs 50 and
-# 35 ps at 1.0 GHz, 58 and 40 ps at the 1,100 MHz grade, whose output hold
-# budgets constraints/mfib_grade.tcl sets), so that with the 15 ps margin
-# they are repaired to 5 ps over their true budgets. The layout scripts read
-# the real constraints again as soon as hold repair is done, and the
-# sign-off times the true budgets.
-source constraints/mfib_grade.tcl
+# 35 ps), so that with the 15 ps margin they are repaired to 5 ps over their
+# true budgets. The layout scripts read the real constraints again as soon
+# as hold repair is done, and the sign-off times the true budgets.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -min 40 [get_ports {near_key_rst_n near_key_valid near_key_write near_key_data*}]
 set_input_delay {*}$core -min 25 [get_ports {far_res_hit far_res_err far_res_data*}]
-set_output_delay {*}$core -min [expr {10 - $way_key_hold}] [get_ports far_key_*]
-set_output_delay {*}$core -min [expr {10 - $way_result_hold}] [get_ports near_res_*]
+set_output_delay {*}$core -min -50 [get_ports far_key_*]
+set_output_delay {*}$core -min -35 [get_ports near_res_*]

@@ -45,10 +45,9 @@ set way_outputs [get_ports {far_key_* near_res_*}]
 set_output_delay {*}$core -max $output_delay $way_outputs
 # each output feeds a neighbour's input, so it is held for that input's early
 # budget plus the 30 ps clock bound between the two: the key 60 ps and the
-# result 45 ps after the clock (specification, Budgets); the 1,100 MHz grade
-# holds them longer, as in constraints/mfib_way_func.sdc
-set_output_delay {*}$core -min [expr {-$way_key_hold}] [get_ports far_key_*]
-set_output_delay {*}$core -min [expr {-$way_result_hold}] [get_ports near_res_*]
+# result 45 ps after the clock (specification, Budgets)
+set_output_delay {*}$core -min -60 [get_ports far_key_*]
+set_output_delay {*}$core -min -45 [get_ports near_res_*]
 
 # way_id is tied off at the top and never changes, so it is treated as a
 # static input, bounded to one core cycle

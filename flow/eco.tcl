@@ -35,10 +35,18 @@ proc eco_slew_misses {} {
   return $misses
 }
 
-# The output pin that drives a pin's net. A port or a net with more than
-# one driver cannot be sized, so it stops the stage.
+# The output pin that drives a pin's or an output port's net. A net driven
+# by an input port or by more than one cell cannot be sized, so it stops the
+# stage.
 proc eco_driver {pin} {
-  set net [get_nets -of_objects [get_pins $pin]]
+  set found [get_pins -quiet $pin]
+  if {[llength $found] == 0} {
+    set found [get_ports -quiet $pin]
+  }
+  if {[llength $found] != 1} {
+    error "eco: the slew report names $pin, which is no single pin or port"
+  }
+  set net [get_nets -of_objects $found]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $drivers] != 1} {
     error "eco: net [get_full_name $net] of $pin has no single cell driver"
@@ -46,11 +54,18 @@ proc eco_driver {pin} {
   return [lindex $drivers 0]
 }
 
-# The worst slew over the loads of a driver's net, in ps.
+# The worst slew over the loads of a driver's net, the output ports among
+# them, in ps.
 proc eco_worst_load_slew {driver} {
   set net [get_nets -of_objects $driver]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      lappend loads [sta::get_port_pin $port]
+    }
+  }
   set worst 0.0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+  foreach pin $loads {
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
       set worst $slew

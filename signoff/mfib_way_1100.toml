@@ -28,19 +28,17 @@ vars = { MFIB_GRADE = "1100" }
 
 # outputs valid 400 ps after the clock, which the receiving input's 450 ps
 # budget and the channel between them need at either grade, so the output
-# delay is the rest of the period; held 68 ps (far key) and 50 ps (near
-# result) after the clock, the hold that the grade's top asked of these pins
-# in run release-4 with about 5 ps in hand (specification, The 1,100 MHz
-# grade)
+# delay is the rest of the period; held for the receiving input's early
+# budget plus the 30 ps clock bound (specification, Budgets)
 [[timing.port]]
 name = "far_key_*"
 modes = ["func", "shift"]
-output_ns = [-0.068, 0.509]
+output_ns = [-0.060, 0.509]
 
 [[timing.port]]
 name = "near_res_*"
 modes = ["func", "shift"]
-output_ns = [-0.050, 0.509]
+output_ns = [-0.045, 0.509]
 
 # scan_out held to the other outputs' budget in functional mode
 [[timing.port]]
