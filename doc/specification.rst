@@ -990,7 +990,18 @@ latency stays at 13 cycles (run records 1,100 MHz grade: starting point and
 
 The settings that differ between the grades stand in
 ``constraints/mfib_grade.tcl``: the period, the trie row-end straps below,
-and a 10% slew margin in the way's repair on global routes. A net that
+a 10% slew margin in the way's repair on global routes, and a 250 ps limit
+on the transition at the way's output pins, which the way's ECO stage on the
+routed layout meets by sizing the outputs' drivers. The output limit is
+there because the way's timing view, not its own sign-off, decides the
+slew that the top sees at a way pin: in run release-4 the view gave
+``near_res_pass_data[6]``, driven by an ``INVx2`` 82 um inside the way,
+293 ps with no load, and the grade's top read 325 to 329 ps at SS against
+the 320 ps limit, while the way's own sign-off, with its 4 fF output load,
+passed. 250 ps leaves room for the 32 to 36 ps that the top's wire and the
+view added. Buffers at the pins, or the limit in the constraints of the
+earlier stages, changed the way's placement enough to overflow its routing
+in the band (run record 1,100 MHz grade: closure, g-9 and g-10). A net that
 breaks the slew limit only once extracted goes to the way's ECO stage, and
 at 909 ps its reroutes through the band failed. The top's tree stage, at
 both grades, buffers a way's clock pin that stands more than 30 ps before

@@ -64,6 +64,29 @@ decided something. Slacks are the flow's own summaries at SS (setup) and FF
      - g-7 with the top's way-pin trigger at 30 ps
      - clock report passed at SS (worst 29.0 ps) and FF (23.0 ps); flat
        timing met (+27 ps, hold +15 ps)
+   * - g-9
+     - 51745b2
+     - after release-4: a BUFx4f at the pin of each way output whose net
+       has no other sink (dev-1, then release build release-5a); far key
+       and near result held 68 and 50 ps
+     - way: 98 buffers; global routing ended with 107 edges short of
+       tracks; the slew ECO met 11 misses in its first round and 8 in its
+       second, on key copy nets and channel feeds, and was still routing
+       again when the build was stopped
+   * - g-10
+     - 0137288
+     - no pin buffers; a 250 ps limit on the way's outputs in its
+       constraints; far key and near result held 68 and 50 ps, and 58 and
+       40 ps in hold repair (release build release-5b)
+     - way: 259 hold cells inserted (224 at the tree); global routing
+       ended with 132 edges short of tracks; the slew ECO met misses of up
+       to 423 ps on key copy nets in channel 1 and stopped on the port
+       ``near_res_pass_data[31]``, which its driver lookup did not take
+   * - g-11
+     - 41a4b64
+     - the way's layout up to routing as in release-4; the ECO stage holds
+       the outputs to 250 ps and sizes their drivers (release-6)
+     - see run record 1,100 MHz grade: release build release-6
 
 g-1, the way's hold cells. At 909 ps the tree placed the key registers
 3.3 ps after the registers' mean at FF, where the 1.0 GHz tree had them
@@ -235,3 +258,39 @@ that error. At 30 ps only u_way1 was buffered, and the clock report passed:
 
 Two boundaries stand within 1.1 ps of the bound at SS. The margin is small,
 and a change of either level's tree can take it away.
+
+g-9, buffers at the way's output pins. Run release-4's grade top broke the
+320 ps slew limit at SS at ``near_res_pass_data[6]`` of all four ways
+(325.0 to 329.1 ps). The routed way drove that output from an ``INVx2`` at
+x = 67.3 um, 82 um from its pin, and the way's SS view gave the pin 27.2 fF
+and 293 ps of transition with no load; the way's own sign-off, whose
+constraints load each output with 4 fF, passed. A buffer at every one of
+the 341 outputs (dev-1) overflowed global routing on 1,853 edges, since the
+far key's nets also feed the way's own logic and were drawn out to the pin
+and back. Limited to the 98 outputs whose net has no other sink, the
+buffers stood in the band at the way's west and east edges, between
+y = 92 and 111 um, beside the input port buffers. The same commit held the
+far key and near result outputs 68 and 50 ps after the clock, for
+``make port-budgets``'s misses in release-4 (far key 70.9 ps asked at SS
+against 68, near result 53.0 ps asked at FF against 53). Global routing
+ended with 107 edges short of tracks, and the slew ECO after routing met
+misses of up to 439.9 ps on key copy nets and channel feeds, where
+release-4's way had one. The build was stopped.
+
+g-10, a limit in the constraints. Without the pin buffers, a 250 ps limit
+on the outputs in the way's constraints let every repair size or buffer the
+output drivers where they stood, and the hold-repair constraints took the
+new output hold budgets 10 ps early. The way's global routing again ended
+short of tracks (132 edges), and the ECO met the same kind of misses on the
+key copy nets of channel 1 (up to 423.3 ps, a net led from y = 77 um down
+to the die's south edge and back round the SRAMs). So the pin buffers were
+not the cause, and what g-9 and g-10 share, the output hold budgets and a
+change of the way's placement, was taken out: the band's routing at 909 ps
+does not take a change of the way's placement without new detours. The ECO
+also stopped on an output port, which its driver lookup read as a pin.
+
+g-11, the limit on the routed layout. The way's layout up to routing is
+that of release-4, and only the ECO stage holds the outputs to 250 ps,
+sizing each output's driver as it sizes other slew misses, so that little
+moves. The output hold budgets stay at 60 and 45 ps, and release-4's four
+port-budget misses are not mended by it.

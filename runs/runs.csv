@@ -89,3 +89,5 @@ release-4,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top
 release-4,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,grade way: SIGNOFF PASS 69.203 mW wire 273934 um; 406 hold cells; SLVT 11.9%
 release-4,mfib_1100,6_final,0.020,0.000,0.016,0,0,224042,grade top: SIGNOFF FAIL electrical: near_res_pass_data[6] of each way 325 to 329 ps slew against 320 at SS; flat timing met; 4 port budgets missed by up to 2.9 ps hold; VDD drop 0.628%
 dev-1,mfib_way_1100,6_final,,,,,,29778,trial: buffers at the way's output pins; all 341 outputs overflowed global route (1853 edges); 98 port-only outputs routed to GDS; not signed off
+release-5a,mfib_way_1100,5_eco,,,,,,29778,stopped: 98 BUFx4f at port-only output pins and output hold 68/50 ps; global route left 107 edges short; slew ECO met 11 then 8 misses on key copy nets and channel feeds
+release-5b,mfib_way_1100,5_eco,,,,,,29778,stopped: 250 ps output limit in the constraints and output hold 68/50 ps; 259 hold cells; global route left 132 edges short; ECO stopped on port near_res_pass_data[31]
