@@ -13,8 +13,8 @@ gds = "build/mfib_way_1100/final.gds"
 [frozen]
 start = "build/mfib_way_1100/5_route.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["load_slew4448", "_08879_", "_08892_"]
-reason = "the ECO stage may only resize drivers and reroute nets; on this layout it sized up one driver whose net the router led round the SRAMs (load_slew4448) and the drivers of two outputs over the grade's 250 ps output limit (_08879_ and _08892_, near_res_pass_data[10] and [23]), and moved no other cell"
+except = ["load_slew4448"]
+reason = "the ECO stage may only resize drivers and reroute nets; on this layout it sized up one driver whose net the router led round the SRAMs, which moved (load_slew4448); the drivers of the two outputs over the grade's 250 ps output limit (_08879_, _08892_) were sized in place, which logic allows"
 
 [[mode]]
 name = "func"
