@@ -155,6 +155,49 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# memory clock pins
+# Each memory's clock pin has a buffer of its own beside it, ahead of the
+# tree. On the grade's way of run release-6 the tree left the trie's level 5
+# memory 29.1 ps and the bitmap memory 22.3 ps before the spine's mean at SS,
+# against the flow's 25 ps guard below; the 1.0 GHz tree had no memory more
+# than 11.9 ps early. A memory more than 20 ps early at SS gets one more
+# buffer ahead of its pin, in one round, which at 1.0 GHz changes nothing.
+set sram_masters [list $trie_master $bitmap_master]
+set total 0.0
+set count 0
+set srams {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set master [get_property [$pin instance] ref_name]
+  if {$master in $sram_masters} {
+    lappend srams $pin
+  } elseif {$master ne $way_master} {
+    set total [expr {$total + [clock_latency $pin SS]}]
+    incr count
+  }
+}
+set mean [expr {$total / $count}]
+set delayed 0
+foreach pin $srams {
+  set offset [expr {[clock_latency $pin SS] - $mean}]
+  if {$offset < -20.0} {
+    set name [get_full_name [$pin instance]]
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set box [$inst getBBox]
+    set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1.0 : 1.0}]
+    puts [format "cts: %s clock %+.1f ps from the mean at SS, one more buffer" $name $offset]
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin] \
+      -location [list [expr {[microns $x] + 2.0 * $side}] [microns $y]] \
+      -buffer_name sram_delay -net_name sram_delay]
+    set_dont_touch $buffer
+    incr delayed
+  }
+}
+if {$delayed > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_balance $way_master [list $trie_master $bitmap_master] 45 25
 report_clock_skew -digits 1
 
