@@ -16,6 +16,23 @@ mfib,setup_slack_ns,0.116913
 mfib,synth_cells,6991
 mfib,timed_endpoints,14966
 mfib,wire_length_um,360868
+mfib_1100,bench_latency_cycles,13
+mfib_1100,bench_mpps,550
+mfib_1100,bench_traffic_end_ns,35315
+mfib_1100,bench_traffic_start_ns,20744
+mfib_1100,cell_area_um2,1984.19
+mfib_1100,core_area_um2,148365
+mfib_1100,die_area_um2,224042
+mfib_1100,excepted_endpoints,1440
+mfib_1100,exceptions,23
+mfib_1100,hold_slack_ns,0.014112
+mfib_1100,max_delays_ns,10.909
+mfib_1100,period_ns,0.909
+mfib_1100,power_mw,314.603
+mfib_1100,setup_slack_ns,0.024257
+mfib_1100,synth_cells,7071
+mfib_1100,timed_endpoints,14966
+mfib_1100,wire_length_um,357141
 mfib_eco1,bench_latency_cycles,13
 mfib_eco1,bench_mpps,500
 mfib_eco1,bench_traffic_end_ns,35096
@@ -54,16 +71,16 @@ mfib_way_1100,bench_latency_cycles,13
 mfib_way_1100,bench_mpps,550
 mfib_way_1100,bench_traffic_end_ns,35315
 mfib_way_1100,bench_traffic_start_ns,20744
-mfib_way_1100,cell_area_um2,1873.44
+mfib_way_1100,cell_area_um2,1873.47
 mfib_way_1100,core_area_um2,29697.3
 mfib_way_1100,die_area_um2,29778.2
 mfib_way_1100,excepted_endpoints,400
 mfib_way_1100,exceptions,7
-mfib_way_1100,hold_slack_ns,0.01509
+mfib_way_1100,hold_slack_ns,0.015116
 mfib_way_1100,max_delays_ns,0.909
 mfib_way_1100,period_ns,0.909
-mfib_way_1100,power_mw,69.203
-mfib_way_1100,setup_slack_ns,0.046285
+mfib_way_1100,power_mw,69.2029
+mfib_way_1100,setup_slack_ns,0.046486
 mfib_way_1100,synth_cells,7233
 mfib_way_1100,timed_endpoints,13969
-mfib_way_1100,wire_length_um,273934
+mfib_way_1100,wire_length_um,273899
