@@ -86,7 +86,19 @@ decided something. Slacks are the flow's own summaries at SS (setup) and FF
      - 41a4b64
      - the way's layout up to routing as in release-4; the ECO stage holds
        the outputs to 250 ps and sizes their drivers (release-6)
-     - see run record 1,100 MHz grade: release build release-6
+     - way: the ECO sized the drivers of two outputs (255.8 and 258.2 ps
+       against 250) and ``load_slew4448``; SIGNOFF PASS (+46.5 ps, hold
+       +15.1 ps); largest output transition of the SS view 196.9 ps; the
+       grade's top stopped at the tree stage's 25 ps memory guard (trie
+       level 5 29.1 ps early at SS)
+   * - g-12
+     - 80617b9
+     - the top's tree stage gives a memory clock pin more than 20 ps early
+       at SS one more buffer (release-7)
+     - top: SIGNOFF PASS (+24.3 ps, hold +14.1 ps, slew 245.5 ps worst at
+       SS); flat timing met; clock report missed at SS (spine to u_way2
+       key 42.4 ps against 30); port budgets missed by 2.9 and 0.2 ps at
+       the way's own outputs; 2,153 hold cells in the top
 
 g-1, the way's hold cells. At 909 ps the tree placed the key registers
 3.3 ps after the registers' mean at FF, where the 1.0 GHz tree had them
@@ -294,3 +306,16 @@ that of release-4, and only the ECO stage holds the outputs to 250 ps,
 sizing each output's driver as it sizes other slew misses, so that little
 moves. The output hold budgets stay at 60 and 45 ps, and release-4's four
 port-budget misses are not mended by it.
+
+g-12, the memory clock pins. On g-11's way the top's tree left the trie's
+level 5 memory 29.1 ps and the bitmap memory 22.3 ps before the spine's
+mean at SS; each memory has its own buffer beside its clock pin, and one
+more ``BUFx4f`` moved them to +7.3 and +13.9 ps. Sign-off passed, with the
+slew of the way pins well in (245.5 ps worst over the whole top, at one of
+its own buffers). Three items stay open, with their measured causes in run
+record 1,100 MHz grade: release builds release-6 and release-7: the tree
+stage now buffers u_way2's pin as well as u_way1's, and u_way2's key
+registers end up 42.4 ps after the spine's at SS; the way's own far key and
+near result outputs reach their pins 2.9 and 0.2 ps before their hold
+budgets at FF in flat timing; and the top has 2,153 hold cells against
+release-4's 1,010.

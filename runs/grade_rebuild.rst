@@ -22,8 +22,10 @@ written without a time stamp (``scripts/stream_gds.py``).
      - rebuild-1 (f1a6f88)
      - rebuild-2 (9e294fb)
      - release-4 (d78f28d)
+     - release-6 (41a4b64)
    * - ``mfib_way/final.def``
      - a267b49d3c02543e
+     - equal
      - equal
      - equal
      - equal
@@ -32,8 +34,10 @@ written without a time stamp (``scripts/stream_gds.py``).
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib/final.def``
      - 845b8a915310591e
+     - equal
      - equal
      - equal
      - equal
@@ -42,13 +46,16 @@ written without a time stamp (``scripts/stream_gds.py``).
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib_eco1/final.def``
      - e1225ae3d3e78c95
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib_eco1/final.gds``
      - e0dc3ca85952e866
+     - equal
      - equal
      - equal
      - equal
@@ -85,3 +92,13 @@ release-4 (run record 1,100 MHz grade: release build release-4) ran ``make
 signoff`` at d78f28d on a replacement machine: the three 1.0 GHz layouts
 came out with the same SHA-256 as 93e5c0f's build above, and their sign-off
 figures equal the recorded ones.
+
+release-6 (run record 1,100 MHz grade: release builds release-6 and
+release-7) ran ``make signoff`` at 41a4b64, with the grade's output slew
+limit in the way's ECO stage and the ECO stage's port lookup: the three
+1.0 GHz layouts again have the SHA-256 of 93e5c0f's build, their sign-off
+runs rewrote their rows of ``runs/signoff.csv`` unchanged, and their scan,
+four-state and ``make checks`` runs passed. At 80617b9 (release-7), whose
+top tree stage adds a buffer at a memory clock pin more than 20 ps early,
+the 1.0 GHz top's tree stage wrote a database equal byte for byte to
+release-6's.

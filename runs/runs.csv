@@ -91,3 +91,9 @@ release-4,mfib_1100,6_final,0.020,0.000,0.016,0,0,224042,grade top: SIGNOFF FAIL
 dev-1,mfib_way_1100,6_final,,,,,,29778,trial: buffers at the way's output pins; all 341 outputs overflowed global route (1853 edges); 98 port-only outputs routed to GDS; not signed off
 release-5a,mfib_way_1100,5_eco,,,,,,29778,stopped: 98 BUFx4f at port-only output pins and output hold 68/50 ps; global route left 107 edges short; slew ECO met 11 then 8 misses on key copy nets and channel feeds
 release-5b,mfib_way_1100,5_eco,,,,,,29778,stopped: 250 ps output limit in the constraints and output hold 68/50 ps; 259 hold cells; global route left 132 edges short; ECO stopped on port near_res_pass_data[31]
+release-6,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,fresh clone of 41a4b64: DEF and GDS equal to 93e5c0f's; SIGNOFF PASS with the recorded figures
+release-6,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: top of release 1.1 DEF and GDS equal; SIGNOFF PASS
+release-6,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top DEF and GDS equal; SIGNOFF PASS; scan four-state and make checks pass
+release-6,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,grade way: ECO sized the drivers of near_res_pass_data[10] and [23] for the 250 ps output limit; SIGNOFF PASS 69.203 mW wire 273899 um
+release-6,mfib_1100,4_cts,,,,,,224042,grade top stopped at the tree stage's memory guard: trie level 5 29.1 ps and bitmap 22.3 ps early at SS against 25
+release-7,mfib_1100,6_final,0.024,0.000,0.014,0,0,224042,memory pin buffers at the tree: SIGNOFF PASS 314.60 mW VDD drop 0.517%; flat timing met; clock report SS miss 42.4 ps spine to u_way2 key; port budgets -2.9 and -0.2 ps at the way's own outputs; 2153 top hold cells
