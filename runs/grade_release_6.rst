@@ -130,5 +130,30 @@ What these show:
   flip-flops. The two memories' later clocks need hold delay on every path
   into them; the rest was not traced.
 
-Not run: the ``--release`` runs of release-7's configurations, and a
-``make signoff`` from an empty folder at 80617b9.
+Release runs
+------------
+
+From release-7's build folder, with the clone at 4de6303 (whose
+``runs/signoff.csv`` holds the grade's recorded rows) beside the
+specification's lock:
+
+.. code-block:: text
+
+   signoff run signoff/mfib_way_1100.toml --release -j 3 --out build/release/mfib_way_1100
+   SIGNOFF PASS mfib_way_1100: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+   signoff run signoff/mfib_1100.toml --release -j 3 -D way_views=build/mfib_way_1100/views --out build/release/mfib_1100
+   SIGNOFF PASS mfib_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff run signoff/mfib_way.toml --release -j 3 --out build/release/mfib_way
+   SIGNOFF PASS mfib_way: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+
+The ``--release`` runs of the 1.0 GHz top of release 1.1 and the ECO top
+were started after these and had not ended when this record was written.
+Not run: a ``make signoff`` from an empty build folder at a commit that
+holds 80617b9, since release-7 went on from release-6's databases.
+
+The grade's hand-off package was built from release-7's layouts
+(``make GRADE=1100 handoff``: 38 files in ``build/handoff_1100``, listed in
+its ``SHA256SUMS``), and ``make GRADE=1100 handoff-check`` passed above.
+
+CI: ``.ci/run`` on a fresh clone of 4de6303 with an empty HOME passed in
+850 s.
