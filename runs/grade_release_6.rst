@@ -145,9 +145,15 @@ specification's lock:
    SIGNOFF PASS mfib_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    signoff run signoff/mfib_way.toml --release -j 3 --out build/release/mfib_way
    SIGNOFF PASS mfib_way: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+   signoff run signoff/mfib.toml --release -j 3 -D way_views=build/mfib_way/views --out build/release/mfib
+   SIGNOFF PASS mfib: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The ``--release`` runs of the 1.0 GHz top of release 1.1 and the ECO top
-were started after these and had not ended when this record was written.
+The ``--release`` run of the ECO top was started after these and had not
+ended when this record was written. The recorded runs of all three 1.0 GHz
+configurations were repeated in release-7's folder with ``make
+signoff-1000``: all three SIGNOFF PASS with their rows unchanged, and scan,
+four-state and ``make checks`` on the ECO top passed (0 port budgets
+exceeded).
 Not run: a ``make signoff`` from an empty build folder at a commit that
 holds 80617b9, since release-7 went on from release-6's databases.
 
@@ -155,5 +161,5 @@ The grade's hand-off package was built from release-7's layouts
 (``make GRADE=1100 handoff``: 38 files in ``build/handoff_1100``, listed in
 its ``SHA256SUMS``), and ``make GRADE=1100 handoff-check`` passed above.
 
-CI: ``.ci/run`` on a fresh clone of 4de6303 with an empty HOME passed in
-850 s.
+CI: ``.ci/run`` on fresh clones with an empty HOME passed at 4de6303 in
+850 s and at 084312a in 577 s.
