@@ -22,10 +22,76 @@ global_route -verbose -congestion_report_file $reports_dir/5_route_congestion.rp
 estimate_parasitics -global_routing
 write_timing_summary 5_1_grt_before_repair
 
+global_route -start_incremental
+
+# clocks of the partition boundaries
+# The tree stage balances the clock on placement estimates, which misjudge
+# a register that stands on a branch of its own. On the grade's top of run
+# release-7 the register of the east ways' reset (u_reset.east_rst_n) came
+# 2.3 ps after the spine's register mean at SS on those estimates, 24.9 ps
+# before it on global routes and 35.1 ps before it on the routed layout, so
+# that u_way2's key registers stood 42.4 ps after it at SS, against the
+# 30 ps bound of the partition boundary that make clock-report holds. Each
+# spine register that launches onto a way's key inputs or captures a way's
+# results, and whose clock comes more than 20 ps before the spine's register
+# mean at SS on global routes, gets a clock buffer ahead of its pin. The
+# 1.0 GHz top's earliest such register stands 12.5 ps before the mean
+# there, so its layout stays as released.
+proc boundary_registers {} {
+  global way_master
+  set names {}
+  foreach inst [instances_of $way_master] {
+    set way [$inst getName]
+    set launch [get_fanin -to [get_pins $way/near_key_*] -flat -startpoints_only -only_cells]
+    set capture [get_fanout -from [get_pins $way/near_res_*] -flat -endpoints_only -only_cells]
+    foreach cell [concat $launch $capture] {
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]] == 1} {
+        lappend names [get_full_name $cell]
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    error "route: no spine register at a partition boundary"
+  }
+  return [lsort -unique $names]
+}
+
+set total 0.0
+set count 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set master [get_property [$pin instance] ref_name]
+  if {$master ni [list $way_master $trie_master $bitmap_master] && ![string match ICG* $master]} {
+    set total [expr {$total + [clock_latency $pin SS]}]
+    incr count
+  }
+}
+set mean [expr {$total / $count}]
+set boundary [boundary_registers]
+set earliest {}
+set delayed 0
+foreach name $boundary {
+  set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"]
+  set offset [expr {[clock_latency $pin SS] - $mean}]
+  if {$earliest eq "" || $offset < [lindex $earliest 0]} {
+    set earliest [list $offset $name]
+  }
+  if {$offset < -20.0} {
+    puts [format "route: %s clock %+.1f ps from the spine's mean at SS, one more buffer" $name $offset]
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
+      -buffer_name boundary_clock -net_name boundary_clock]
+    set_dont_touch $buffer
+    incr delayed
+  }
+}
+puts [format "route: %d boundary registers, earliest %s at %+.1f ps from the spine's mean at SS, %d buffered" \
+  [llength $boundary] [lindex $earliest 1] [lindex $earliest 0] $delayed]
+
 # repair on global routes
 # The slew margin covers the scan enable tree, whose long first-level
 # wires came out over the limit once extracted.
-global_route -start_incremental
 repair_design -slew_margin 10 {*}[router_options repair_design]
 unset_dont_use [get_lib_cells HB*]
 apply_way_budgets 10
