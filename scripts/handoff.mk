@@ -141,21 +141,33 @@ $(budget_tables): $(flat_dir)/budgets_%.tsv: scripts/port_budgets.tcl scripts/fl
 	$(call layout,$(flat_env) REPORTS_DIR=$(flat_dir) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)), \
 	  scripts/port_budgets.tcl,$(flat_dir)/budgets_$*.log) > /dev/null
 
-$(flat_dir)/port_budgets.rst: scripts/port_budget_table.py $(budget_tables) $(budget_sdcs)
+# Flat timing gives an output's arrival at its driver, so the wire inside the
+# way from the driver to the pin is taken from the way's own layout and added.
+$(flat_dir)/way_pin_wires.tsv: scripts/way_pin_wires.tcl $(way)/6_final.odb $(way)/final.spef
+	$(call layout,$(way_env) REPORT_FILE=$@,scripts/way_pin_wires.tcl,$(flat_dir)/way_pin_wires.log) > /dev/null
+
+$(flat_dir)/port_budgets.rst: scripts/port_budget_table.py $(budget_tables) $(budget_sdcs) $(flat_dir)/way_pin_wires.tsv
 	$(PYTHON_EXE) scripts/port_budget_table.py $(foreach mode,$(modes),--budget $(mode)=$(handoff_dir)/mfib_way/mfib_way_budget_$(mode).sdc) \
 	  $(foreach session,$(budget_sessions),--measured $(word 1,$(subst -, ,$(session))):$(call upper,$(word 2,$(subst -, ,$(session))))=$(flat_dir)/budgets_$(subst -,_,$(session)).tsv) \
-	  --table $@ | tee $(flat_dir)/port_budgets.txt
+	  --wires $(flat_dir)/way_pin_wires.tsv --table $@ | tee $(flat_dir)/port_budgets.txt
 
 port-budgets: $(flat_dir)/port_budgets.rst
 
-# the table must fail on a key that arrives before its early budget
+# the table must fail on a key that arrives before its early budget, and
+# stop on an output whose wire inside the way it does not have
 test-port-budgets: $(handoff_dir)/mfib_way/mfib_way_budget_func.sdc
 	mkdir -p $(checks_dir)/tests
 	if $(PYTHON_EXE) scripts/port_budget_table.py --budget func=$< --measured func:FF=tests/cases/budgets_early_key.tsv \
-	  --table $(checks_dir)/tests/port_budgets.rst > $(checks_dir)/tests/port_budgets.log; then \
+	  --wires tests/cases/way_pin_wires.tsv --table $(checks_dir)/tests/port_budgets.rst > $(checks_dir)/tests/port_budgets.log; then \
 	  echo "port_budget_table passed a key that arrives 20 ps after the clock"; exit 1; \
 	fi
 	grep -q 'MISS near key func at FF: .* hold 20.0 against 30.0, slack -10.0 (u_way1/near_key_valid FF)' $(checks_dir)/tests/port_budgets.log
+	if $(PYTHON_EXE) scripts/port_budget_table.py --budget func=$< --measured func:FF=tests/cases/budgets_early_key.tsv \
+	  --wires tests/cases/way_pin_wires_missing.tsv --table $(checks_dir)/tests/port_budgets_missing.rst \
+	  > $(checks_dir)/tests/port_budgets_missing.log 2>&1; then \
+	  echo "port_budget_table passed an output with no wire to its pin"; exit 1; \
+	fi
+	grep -q 'port_budget_table: no wire of output far_key_valid in tests/cases/way_pin_wires_missing.tsv' $(checks_dir)/tests/port_budgets_missing.log
 
 # crossings of the top with the ways as timing views, against flat timing,
 # which shows how closely the way's views stand for its netlist

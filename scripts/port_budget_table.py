@@ -70,6 +70,22 @@ def read_budgets(path):
     return budget
 
 
+def read_wires(path):
+    """The wire inside the way from each output's driver to its pin, at FF."""
+    wires = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "wire" and len(words) == 4:
+            wires[words[1]] = None if words[2] == "-" else float(words[2])
+        else:
+            raise SystemExit(f"port_budget_table: {path}:{number}: unparsed line: {line.rstrip()}")
+    if not wires:
+        raise SystemExit(f"port_budget_table: {path} gives no output wire")
+    return wires
+
+
 def read_measured(path):
     measured = {"clock_pins": {}, "pins": []}
     for number, line in enumerate(open(path), 1):
@@ -118,11 +134,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--budget", action="append", required=True, help="MODE=SDC")
     parser.add_argument("--measured", action="append", required=True, help="MODE:CORNER=TSV")
+    parser.add_argument("--wires", required=True, help="TSV of the wire inside the way from each output's driver to its pin")
     parser.add_argument("--table", required=True)
     arguments = parser.parse_args()
 
     budgets = dict(item.split("=", 1) for item in arguments.budget)
     budgets = {mode: read_budgets(path) for mode, path in budgets.items()}
+    wires = read_wires(arguments.wires)
     sessions = {}
     for item in arguments.measured:
         key, path = item.split("=", 1)
@@ -159,7 +177,16 @@ def main():
                     if earliest is not None:
                         early.append((earliest, where))
                     if own_delay is not None and corner == "FF":
-                        own.append((own_delay, where))
+                        # Flat timing gives an output's arrival at its
+                        # driver; the wire inside the way to the pin is added.
+                        if direction == "output":
+                            if name not in wires:
+                                raise SystemExit(f"port_budget_table: no wire of output {name} in {arguments.wires}")
+                            if wires[name] is None:
+                                raise SystemExit(f"port_budget_table: output {name} is timed flat, yet has no timed wire")
+                            own.append((own_delay + wires[name], where, wires[name]))
+                        else:
+                            own.append((own_delay, where, None))
             if isinstance(budget, str):
                 if late or early:
                     raise SystemExit(f"port_budget_table: {label} is {budget}, yet flat timing times it")
@@ -187,8 +214,10 @@ def main():
             own_slack_text = ""
             own_where = ""
             if own:
-                own_value, own_where = min(own)
+                own_value, own_where, own_wire = min(own, key=lambda item: item[0])
                 own_text = f"{own_value:.1f}"
+                if own_wire is not None:
+                    own_where = f"{own_where}, {own_wire:.1f} of it the wire in the way"
                 if direction == "output":
                     own_slack = own_value - budget["min"]
                     own_slack_text = f"{own_slack:+.1f}"
