@@ -883,6 +883,14 @@ ports to the way pins take up to 602.4 ps of the 1 ns between the top's
 4 ns budgets and the way's 5 ns ones. The clock pins of neighbouring ways
 arrive within 18.8 ps of each other, against 30 ps.
 
+The outputs' own early arrivals in this table were read at each output's
+driver, since flat timing gives no arrival at a pin of the way's hierarchy.
+Since release 1.3 ``make port-budgets`` adds the wire inside the way from
+the driver to the pin, taken at FF on the way's own layout, so that the hold
+budget is held at the pin: on the layouts of release 1.2 the closest
+outputs then keep 32.3 ps over their budgets, key and result alike (run
+record 1,100 MHz grade: closure, g-14).
+
 The 1,100 MHz grade
 -------------------
 

@@ -757,7 +757,13 @@ after the clock and ``near_res_`` 45 ps. With the 8 ps hold uncertainty the
 way must deliver 68 ps and 53 ps. In flat timing the way of release 1.0
 delivered 71.7 ps and 59.8 ps (run budget-0, own early column of the
 outputs), but the way's own check of these outputs reads less than flat
-timing does, as described below. The spine's drivers of the inner ways'
+timing does, as described below. Those figures were taken at each output's
+driver, since flat timing gives no arrival at a pin of the way's hierarchy;
+since release 1.3 ``make port-budgets`` adds the wire inside the way from
+the driver to the pin, at FF on the way's own layout with its 4 fF output
+load, so that the hold budget is held at the pin where it is defined. On
+the grade's way that wire is up to 52.1 ps, on the result outputs that the
+channel registers drive from deep inside the way. The spine's drivers of the inner ways'
 keys, and its capture of the inner ways' results, are held to the way's
 timing view by the top's own timing and to the way's budgets by the top's
 setup repair.
@@ -1007,8 +1013,17 @@ at 909 ps its reroutes through the band failed. The top's tree stage, at
 both grades, buffers a way's clock pin that stands more than 30 ps before
 the spine's registers at SS, because the tree builder left two of the
 grade's ways 44 to 49 ps early. No 1.0 GHz way pin stands more than 21.8 ps
-early, so the 1.0 GHz top is unchanged. SLVT cells are chosen by the repair
-within the 28% limit.
+early, so the 1.0 GHz top is unchanged. The tree builder balances on
+placement estimates, which misjudge a register on a branch of its own: on
+the grade's top the register of the east ways' reset stood 2.3 ps after the
+spine's mean at SS by those estimates and 35.1 ps before it on the routed
+layout, 42.4 ps before ``u_way2``'s key registers against the 30 ps bound.
+The top's route stage, at both grades, therefore gives a spine register at
+a partition boundary one more clock buffer where it stands more than 20 ps
+before the spine's mean at SS on global routes. No 1.0 GHz register stands
+more than 12.5 ps early there, so the 1.0 GHz top is unchanged (run record
+1,100 MHz grade: closure, g-13). SLVT cells are chosen by the repair within
+the 28% limit.
 
 The memory power estimates are the 1.0 GHz figures of section Power scaled
 with the clock, because a memory's power is almost all switching. The
