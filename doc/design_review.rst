@@ -230,7 +230,7 @@ tests are runs of the top-level testbench, selected with ``+test=NAME``.
        inputs and outputs valid 400 ps after the clock (output delay
        509 ps).
      - the grade's locked limits and its top's sdc and port checks (runs
-       release-4 and release-7)
+       release-4, release-7 and release-8)
    * - O
      - Removing the 35 ps hold cell in front of ``near_res_data`` does not
        mend the short path that needs it, and the plan gave the other
@@ -250,8 +250,8 @@ tests are runs of the top-level testbench, selected with ``+test=NAME``.
      - No retiming patch is made: no path misses after the tree at either
        level. The grade's testbench expects 13 cycles.
      - bench: the grade's sources sign-off (13 cycles, 550 Mpps); runs
-       release-4 and release-6: release 1.2's ECO configuration passes
-       unchanged
+       release-4, release-6 and release-8: release 1.2's ECO configuration
+       passes unchanged
    * - Q
      - Comparing the rebuilt 1.0 GHz databases with an uncommitted build, or
        with a GDS that carries a time stamp, proves nothing.
@@ -259,7 +259,7 @@ tests are runs of the top-level testbench, selected with ``+test=NAME``.
      - The rebuild is compared with a build of 93e5c0f on the same machine,
        and the GDS is streamed without a time stamp.
      - run record 1,100 MHz grade: the 1.0 GHz rebuild (rebuild-1,
-       rebuild-2, release-4 and release-6)
+       rebuild-2, release-4, release-6 and release-8)
    * - R
      - At 909 ps the testbench's half period rounds to 455 ps.
      - minor

@@ -99,6 +99,22 @@ decided something. Slacks are the flow's own summaries at SS (setup) and FF
        SS); flat timing met; clock report missed at SS (spine to u_way2
        key 42.4 ps against 30); port budgets missed by 2.9 and 0.2 ps at
        the way's own outputs; 2,153 hold cells in the top
+   * - g-13
+     - bc6c11f
+     - the top's route stage gives a spine register at a partition boundary
+       one more clock buffer where it stands more than 20 ps before the
+       spine's mean at SS on global routes (on release-7's databases)
+     - top: ``u_reset.east_rst_n`` buffered (24.8 ps early on global
+       routes); clock report passed, spine to u_way2 key 23.3 ps at SS
+       and -22.5 ps at FF; the 1.0 GHz top's earliest such register 12.5 ps
+       early, none buffered, its route and final databases byte-equal
+   * - g-14
+     - 1763768
+     - ``make port-budgets`` adds the wire inside the way from an output's
+       driver to its pin (on g-13's layouts)
+     - port budgets met at both grades in both modes; the grade's closest
+       outputs keep +24.4 ps (far key) and +28.3 ps (near result), the
+       1.0 GHz ones +32.3 ps
 
 g-1, the way's hold cells. At 909 ps the tree placed the key registers
 3.3 ps after the registers' mean at FF, where the 1.0 GHz tree had them
@@ -318,4 +334,43 @@ stage now buffers u_way2's pin as well as u_way1's, and u_way2's key
 registers end up 42.4 ps after the spine's at SS; the way's own far key and
 near result outputs reach their pins 2.9 and 0.2 ps before their hold
 budgets at FF in flat timing; and the top has 2,153 hold cells against
-release-4's 1,010.
+release-4's 1,010. The first two causes were traced afterwards (g-13 and
+g-14), and both were other than this record first gave.
+
+g-13, the boundary registers' clocks. Tracing the launching registers of
+the spine to u_way2 key boundary on release-7's routed top showed that the
+42.4 ps came from one register: ``u_reset.east_rst_n``, which drives
+``near_key_rst_n`` of u_way2, at 391.6 ps at SS, 34 ps before the other
+267 launching registers (425.5 to 431.4 ps). u_way2's key registers stand
+within 23 ps of those. The tree stage had given that register a branch of
+its own (two buffers of one load each), which its placement estimates put
+2.3 ps after the spine's register mean at SS; global routes put it 24.8 ps
+and the routed layout 35.1 ps before that mean. The way pins' buffers were
+not the cause. The route stage now measures the spine's registers at each
+partition boundary (672 of them) on global routes and gives each that
+stands more than 20 ps before the mean one ``BUFx4f`` ahead of its clock
+pin. At the grade only ``u_reset.east_rst_n`` was buffered; the clock
+report then passed at SS (worst 23.3 ps, spine to u_way2 key) and at FF
+(23.9 ps, u_way1 to spine result). At 1.0 GHz the same register is the
+earliest, 12.5 ps before the mean, so nothing was buffered, and the top's
+``5_route.odb`` and ``final.def`` (``845b8a915310591e``) came out
+byte-equal to release-7's.
+
+g-14, the outputs' own early arrival. Flat timing gives no arrival at a pin
+of the way's hierarchy: for an output, ``make port-budgets`` read the
+arrival at its driver, and the wire inside the way from the driver to the
+pin came in only at the first cell beyond the pin. Both misses of
+release-7 were outputs with long wires inside the way:
+``far_key_data[84]``, 65.1 ps at its ``BUFx2`` driver and 42.4 ps of wire
+to the pin (the way's own timing reads 206.3 ps at the pin against 169.2
+required at FF, +37.1 ps), and ``near_res_pass_data[10]``, 52.8 ps at the
+``INVx3`` that the ECO stage sized and 52.1 ps of wire. The wire of each
+output is now taken from a session on the way's own layout at FF, with its
+4 fF output load, which is lighter than the top's wire and cells beyond the
+pin, so the wire read is no longer than in the top, and the table adds it.
+An output that the table cannot place at its pin stops it (``make
+test-port-budgets``, which passed). On g-13's layouts the table passed at
+both grades in both modes: at the grade the closest outputs keep +24.4 ps
+(far key, ``u_way2/far_key_data[1]``) and +28.3 ps (near result,
+``u_way1/near_res_data[4]``); at 1.0 GHz +32.3 ps for both. The receiving
+ends are unchanged (far key +52.7 ps at the grade). No layout changed.

@@ -4,10 +4,11 @@
 The grade changes files that the 1.0 GHz builds read: the constraints now
 take the period from ``constraints/mfib_grade.tcl``, the layout scripts read
 the grade's values from it, the way's route stage ends with the ECO stage's
-violation loop, and the top's tree stage balances a way pin that stands more
-than 25 ps early. Each such change leaves the 1.0 GHz commands as they were,
-or measures and finds nothing to do. The databases of release 1.2 must come
-out unchanged.
+violation loop, the top's tree stage balances a way pin that stands more
+than 30 ps early and a memory clock pin more than 20 ps early, and its route
+stage a boundary register more than 20 ps early. Each such change leaves
+the 1.0 GHz commands as they were, or measures and finds nothing to do.
+The databases of release 1.2 must come out unchanged.
 
 Each rebuild ran from a fresh clone with an empty build folder on this
 machine, and its DEF and GDS were compared byte for byte with the build of
@@ -23,8 +24,10 @@ written without a time stamp (``scripts/stream_gds.py``).
      - rebuild-2 (9e294fb)
      - release-4 (d78f28d)
      - release-6 (41a4b64)
+     - release-8 (1763768)
    * - ``mfib_way/final.def``
      - a267b49d3c02543e
+     - equal
      - equal
      - equal
      - equal
@@ -35,8 +38,10 @@ written without a time stamp (``scripts/stream_gds.py``).
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib/final.def``
      - 845b8a915310591e
+     - equal
      - equal
      - equal
      - equal
@@ -47,14 +52,17 @@ written without a time stamp (``scripts/stream_gds.py``).
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib_eco1/final.def``
      - e1225ae3d3e78c95
      - equal
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib_eco1/final.gds``
      - e0dc3ca85952e866
+     - equal
      - equal
      - equal
      - equal
@@ -102,3 +110,11 @@ four-state and ``make checks`` runs passed. At 80617b9 (release-7), whose
 top tree stage adds a buffer at a memory clock pin more than 20 ps early,
 the 1.0 GHz top's tree stage wrote a database equal byte for byte to
 release-6's.
+
+release-8 (run record Release 1.3) ran ``make signoff`` at 1763768 from an
+empty build folder, after the top's route stage began to buffer a spine
+register at a partition boundary more than 20 ps early on global routes
+(run g-13): the 1.0 GHz top's earliest such register stood 12.5 ps early,
+none was buffered, the three 1.0 GHz layouts have the SHA-256 of 93e5c0f's
+build, and their sign-off runs rewrote their rows of ``runs/signoff.csv``
+unchanged.

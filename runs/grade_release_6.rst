@@ -125,6 +125,13 @@ What these show:
   takes the output budgets 10 ps later than sign-off; a larger allowance
   at the grade (run g-10) moved the way's placement and broke its routing
   in the band.
+- Both causes above were traced again after these runs and are other than
+  given here (run record 1,100 MHz grade: closure, g-13 and g-14). The
+  42.4 ps is one spine register, ``u_reset.east_rst_n``, clocked 34 ps
+  before the other launching registers of u_way2's key, not u_way2's key
+  registers. The two outputs reach their pins after their hold budgets:
+  the table read their arrivals at their drivers, before 42.4 and 52.1 ps
+  of wire inside the way.
 - Hold cells. The top's hold cells doubled against release-4 (1,010):
   910 at the request inputs, 461 at memory pins and 414 between
   flip-flops. The two memories' later clocks need hold delay on every path

@@ -11,7 +11,7 @@ route-2,mfib_way,5_route,0.077,0.000,0.016,0,64,28995,3 um squares kept free at 
 route-3,mfib_way,6_final,0.079,0.000,0.014,0,0,28995,feeds below their loads; placement before scan stitching; extracted
 route-4,mfib_way,5_route,0.029,0.000,0.015,0,41,28995,same flow on the stitched placement; stalled at the column 2 read-pin corners
 final-1,mfib_way,6_final,0.071,0.000,0.011,0,0,28995,6 x 8 um strips at the read-pin corners; sign-off missed shift hold at scan_in by 44 ps and found 6 bare input ports
-final-2,mfib_way,6_final,0.055,0.000,0.013,0,0,28995,scan inputs timed for hold and a buffer at every input; sign-off slack and layout checks pass (SS +0.078, FF hold +0.013)
+final-2,mfib_way,6_final,0.055,0.000,0.013,0,0,28995,scan inputs timed for hold and a buffer at every input; sign-off slack and layout checks pass (SS +0.078; FF hold +0.013)
 final-2-full,mfib_way,6_final,0.078,0.000,0.013,0,0,28995,whole sign-off run: 25 checks pass; drc V1.S.3 (31 in 60 of 300 windows) and IR drop (VDD 0.84% and VSS 0.59% against 0.5%) fail on the grid's M1 rails and via stacks
 pdn-m2-trial,mfib_way,5_1_grt,,,,56,,28995,M2 follow-pin rails added to the grid in a trial copy; global route overflowed the band (M2 23 and M4 33)
 cts-1,mfib,4_cts,,,,,,224042,views of the placed way (440 fF at clk); SRAM clocks joined to leaves after the tree 27 to 141 ps late; stopped at the balance check
@@ -97,3 +97,10 @@ release-6,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top
 release-6,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,grade way: ECO sized the drivers of near_res_pass_data[10] and [23] for the 250 ps output limit; SIGNOFF PASS 69.203 mW wire 273899 um
 release-6,mfib_1100,4_cts,,,,,,224042,grade top stopped at the tree stage's memory guard: trie level 5 29.1 ps and bitmap 22.3 ps early at SS against 25
 release-7,mfib_1100,6_final,0.024,0.000,0.014,0,0,224042,memory pin buffers at the tree: SIGNOFF PASS 314.60 mW VDD drop 0.517%; flat timing met; clock report SS miss 42.4 ps spine to u_way2 key; port budgets -2.9 and -0.2 ps at the way's own outputs; 2153 top hold cells
+g-13,mfib_1100,6_final,0.023,0.000,0.014,0,0,224042,route stage buffers the boundary register u_reset.east_rst_n (24.8 ps early at SS on global routes); clock report met: spine to u_way2 key 23.3 ps at SS; 1.0 GHz top byte-equal with none buffered (sign-off figures from the same layout in release-8)
+g-14,mfib_1100,6_final,0.023,0.000,0.014,0,0,224042,port budgets taken at the way's pins (wire inside the way added): met at both grades in both modes; grade outputs' own hold +24.4 ps far key +28.3 ps near result; 1.0 GHz +32.3 ps
+release-8,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,make signoff from an empty folder at 1763768: 1.0 GHz way DEF and GDS equal to 93e5c0f's build; SIGNOFF PASS with the recorded figures
+release-8,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: top of release 1.1 DEF and GDS equal; SIGNOFF PASS
+release-8,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top DEF and GDS equal; SIGNOFF PASS; scan four-state and make checks pass
+release-8,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,the same build: grade way DEF and GDS equal to release-6's; SIGNOFF PASS 69.203 mW wire 273899 um
+release-8,mfib_1100,6_final,0.023,0.000,0.014,0,0,224042,the same build: grade top SIGNOFF PASS 314.61 mW VDD drop 0.517%; flat timing met; clock report met (23.3 ps SS); port budgets met; scan four-state and make checks pass; 2153 top hold cells
