@@ -207,6 +207,17 @@ Open
   1.0 GHz) and gave them 999 cells. By group: 910 at the request inputs
   (526), 461 at memory pins (123), 414 between flip-flops (79). The memory
   clocks that the tree stage delays (run g-12) need hold delay on every
-  path into them; the rest is not traced.
+  path into them. A trace of the tree stage's database after this run
+  showed the other part: the tree stage repairs hold on placement
+  estimates, and its hold cells lose delay on global routes. Globally
+  routed and estimated again, with no repair, 133 endpoints of the grade's
+  top fell under the 15 ps margin at FF (4 at 1.0 GHz): 80 request inputs,
+  48 flip-flop inputs in the trie and 5 scan inputs. On ``req_src[1]`` the
+  ``HB2xp67`` that the tree stage put there gave 64.7 ps on placement
+  estimates and 40.4 ps on global routes, and the slack fell from +27.3 to
+  +0.1 ps; the clocks of the request registers stayed within 1.5 ps of the
+  spine's mean in both. Repairing hold on global-route estimates in the
+  tree stage would change the 1.0 GHz flow as well, and is not made in
+  this release.
 - The top of the grade is timed with the way's views, as at 1.0 GHz; the
   SRAM and sensor views are typical only or estimates.
