@@ -29,10 +29,10 @@ gds = "build/mfib_way/final.gds"
 lib = { slow = "$way_views/mfib_way_ss.lib", typical = "$way_views/mfib_way_tt.lib", fast = "$way_views/mfib_way_ff.lib" }
 
 # Each way draws the power that its own whole sign-off run measured on the
-# workload, 63.39 mW at TT. That run is written outside build/signoff, where
-# the top would otherwise look for it.
+# workload: 63.46 mW at TT, release 1.1's way (run signoff-5). That run is
+# written outside build/signoff, where the top would otherwise look for it.
 [power]
-macro_mw.mfib_way = 63.39
+macro_mw.mfib_way = 63.46
 
 [frozen]
 start = "build/mfib/final.def"
