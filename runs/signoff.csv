@@ -11,7 +11,7 @@ mfib,exceptions,23
 mfib,hold_slack_ns,0.011858
 mfib,max_delays_ns,11
 mfib,period_ns,1
-mfib,power_mw,288.292
+mfib,power_mw,288.572
 mfib,setup_slack_ns,0.116913
 mfib,synth_cells,6991
 mfib,timed_endpoints,14966
@@ -45,7 +45,7 @@ mfib_eco1,exceptions,23
 mfib_eco1,hold_slack_ns,0.011883
 mfib_eco1,max_delays_ns,11
 mfib_eco1,period_ns,1
-mfib_eco1,power_mw,288.293
+mfib_eco1,power_mw,288.573
 mfib_eco1,setup_slack_ns,0.115897
 mfib_eco1,synth_cells,6998
 mfib_eco1,timed_endpoints,14966
