@@ -107,7 +107,7 @@ $(way)/2_pdn.sum: $(way_common) flow/mfib_way/pdn.tcl $(way)/1_floorplan.odb
 $(way)/2_pdn.odb: $(way)/2_pdn.sum
 	$(call layout,$(way_env),flow/mfib_way/pdn.tcl,$(way)/logs/2_pdn.log)
 
-$(way)/3_place.sum: $(way_common) flow/checks.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/mfib_way/place.tcl \
+$(way)/3_place.sum: $(way_common) flow/checks.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/spares.tcl flow/mfib_way/place.tcl \
   $(way)/2_pdn.odb
 $(way)/3_place.odb: $(way)/3_place.sum
 	$(call layout,$(way_env),flow/mfib_way/place.tcl,$(way)/logs/3_place.log)
@@ -176,7 +176,7 @@ $(top)/2_pdn.sum: $(top_common) flow/mfib/pdn.tcl $(top)/1_floorplan.odb
 $(top)/2_pdn.odb $(top)/power_sources.txt &: $(top)/2_pdn.sum
 	$(call layout,$(top_env),flow/mfib/pdn.tcl,$(top)/logs/2_pdn.log)
 
-$(top)/3_place.sum: $(top_common) flow/checks.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/mfib/place.tcl \
+$(top)/3_place.sum: $(top_common) flow/checks.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/spares.tcl flow/mfib/place.tcl \
   $(top)/2_pdn.odb
 $(top)/3_place.odb: $(top)/3_place.sum
 	$(call layout,$(top_env),flow/mfib/place.tcl,$(top)/logs/3_place.log)

@@ -18,6 +18,25 @@
 #                      pins, which the way's ECO stage on the routed layout
 #                      meets by sizing their drivers, or "" for none, as the
 #                      1.0 GHz way stays
+# top_tree_hold        1 where the top's tree stage repairs hold on
+#                      placement estimates, as the 1.0 GHz top does; 0 where
+#                      the top's hold is left to the route stage, whose
+#                      estimates are global routes
+# way_clock_aim        the offset in ps from the spine's register mean at
+#                      SS at which the top's tree stage aims each way's
+#                      registers, by the tree level that its clock pin hangs
+#                      from or one more buffer, or "" to leave the tree
+#                      builder's choice, as the 1.0 GHz top stays
+# memory_clock_aim     the offset in ps from the spine's register mean at
+#                      which the top's tree stage aims each memory's clock,
+#                      choosing the tree level that its clock buffer hangs
+#                      from, or "" to leave it where the tree builder put
+#                      it, as the 1.0 GHz top stays
+# top_spares           1 where the top places groups of spare cells after
+#                      global placement (flow/spares.tcl), 0 for none
+# way_spare_sites      points (x y, microns) at which the way reserves a group
+#                      of spare cells before global placement, or "" for
+#                      none, as the 1.0 GHz way stays
 if {[info exists ::env(MFIB_GRADE)] && $::env(MFIB_GRADE) ne ""} {
   set mfib_grade $::env(MFIB_GRADE)
 } else {
@@ -28,11 +47,21 @@ if {$mfib_grade eq "1000"} {
   set trie_row_end_straps 0
   set way_slew_margin ""
   set way_output_slew ""
+  set top_tree_hold 1
+  set memory_clock_aim ""
+  set way_clock_aim ""
+  set top_spares 0
+  set way_spare_sites ""
 } elseif {$mfib_grade eq "1100"} {
   set clk_period 909
   set trie_row_end_straps 1
   set way_slew_margin 10
   set way_output_slew 250
+  set top_tree_hold 0
+  set memory_clock_aim -10.0
+  set way_clock_aim 0.0
+  set top_spares 1
+  set way_spare_sites ""
 } else {
   error "constraints: no clock grade $mfib_grade (grades 1000 and 1100)"
 }

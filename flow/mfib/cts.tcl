@@ -120,20 +120,6 @@ estimate_parasitics -placement
 # no way pin more than 21.8 ps early. A way is measured by its registers'
 # mean clock arrival from its pin, which its view records, since its
 # longest clock path can stand well past the mean.
-proc way_clock_offset {way corner} {
-  global way_master
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] ref_name] ni [list $way_master fakeram_256x64 fakeram7_64x256]} {
-      set total [expr {$total + [clock_latency $pin $corner]}]
-      incr count
-    }
-  }
-  set pin [get_pins $way/clk]
-  return [expr {[clock_latency $pin $corner] + [way_register_mean $way_master] - $total / $count}]
-}
-
 for {set round 1} {$round <= 3} {incr round} {
   set early {}
   foreach inst [instances_of $way_master] {
@@ -152,6 +138,139 @@ for {set round 1} {$round <= 3} {incr round} {
     set_dont_touch $buffer
   }
   detailed_placement
+  estimate_parasitics -placement
+}
+
+# way clocks in the tree's balance
+# On the grade's top the tree builder left u_way0 and u_way3 26 and 32 ps
+# after the spine's register mean at SS on placement estimates and u_way1
+# and u_way2 13 to 18 ps before it, and the routed layout held u_way1 34 ps
+# before the spine's result registers and u_way2 31.7 ps before u_way3's
+# key registers, against the 30 ps bound of the partition boundaries. Where
+# the grade sets way_clock_aim, each way's clock pin may hang from the tree
+# net above its own, or the one above that, or take one more buffer ahead
+# of it: whichever brings the way's register mean (its pin's arrival plus
+# the mean that its slow view records) nearest way_clock_aim ps from the
+# spine's register mean at SS. A choice must come nearer by 2 ps than the
+# one before it.
+if {$way_clock_aim ne ""} {
+  foreach inst [instances_of $way_master] {
+    set way [$inst getName]
+    set iterm [$inst findITerm clk]
+    set driver [[net_driver [$iterm getNet]] getInst]
+    if {[string match way_clock* [$driver getName]]} {
+      set iterm [$driver findITerm A]
+    }
+    set home [$iterm getNet]
+    set best {}
+    foreach net [tree_nets $iterm 2] {
+      hang_iterm $iterm $net
+      estimate_parasitics -placement
+      set offset [way_clock_offset $way SS]
+      puts [format "cts: %s clock from %s: %+.1f ps from the mean at SS" $way [$net getName] $offset]
+      if {$best eq "" || abs($offset - $way_clock_aim) < [lindex $best 0] - 2.0} {
+        set best [list [expr {abs($offset - $way_clock_aim)}] $net $iterm]
+      }
+    }
+    hang_iterm $iterm $home
+    # The tree buffer that drives the pin alone may hang from the net above
+    # its own, which takes one buffer out of the way's branch.
+    set leaf [net_driver $home]
+    if {$leaf ne "" && [llength [$home getITerms]] == 2 && [string match clkbuf* [[$leaf getInst] getName]]} {
+      set leaf_input [[$leaf getInst] findITerm A]
+      set leaf_home [$leaf_input getNet]
+      foreach net [lrange [tree_nets $leaf_input 1] 1 end] {
+        hang_iterm $leaf_input $net
+        estimate_parasitics -placement
+        set offset [way_clock_offset $way SS]
+        puts [format "cts: %s clock through %s from %s: %+.1f ps from the mean at SS" $way [[$leaf getInst] getName] [$net getName] $offset]
+        if {abs($offset - $way_clock_aim) < [lindex $best 0] - 2.0} {
+          set best [list [expr {abs($offset - $way_clock_aim)}] $net $leaf_input]
+        }
+      }
+      hang_iterm $leaf_input $leaf_home
+    }
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $way/clk] \
+      -buffer_name way_clock -net_name way_clock]
+    estimate_parasitics -placement
+    set offset [way_clock_offset $way SS]
+    puts [format "cts: %s clock with one more buffer: %+.1f ps from the mean at SS" $way $offset]
+    if {abs($offset - $way_clock_aim) < [lindex $best 0] - 2.0} {
+      set_dont_touch $buffer
+      puts "cts: $way clock with one more buffer"
+    } else {
+      # the buffer is taken out again, and the pin hangs from the chosen net
+      set added [[net_driver [[$inst findITerm clk] getNet]] getInst]
+      set added_net [[$inst findITerm clk] getNet]
+      [$inst findITerm clk] disconnect
+      [$inst findITerm clk] connect [[$added findITerm A] getNet]
+      odb::dbInst_destroy $added
+      odb::dbNet_destroy $added_net
+      hang_iterm [lindex $best 2] [lindex $best 1]
+      puts "cts: $way clock from [[lindex $best 1] getName]"
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# memory clocks in the tree's balance
+# A memory whose clock comes after the spine's registers needs hold delay on
+# every input pin that they launch into. On the grade's top of run
+# release-8 the bitmap memory stood 13.9 ps after the register mean at SS
+# and 8.3 ps at FF, and 447 of the top's hold cells served its pins (102 at
+# 1.0 GHz, where it stood 11.7 ps before the mean). Where the grade sets
+# memory_clock_aim, each memory's clock buffer may hang from its tree
+# buffer's input net, or from the one above that, in place of the leaf net
+# that the tree builder gave it: the level whose clock, on placement
+# estimates at SS and FF, comes nearest memory_clock_aim ps from the
+# register mean, and the leaf where no level above comes nearer.
+proc memory_clock_offsets {pin} {
+  global way_master trie_master bitmap_master
+  set offsets {}
+  foreach corner {SS FF} {
+    set total 0.0
+    set count 0
+    foreach register [all_registers -clock clk -edge_triggered -clock_pins] {
+      set master [get_property [$register instance] ref_name]
+      if {$master ni [list $way_master $trie_master $bitmap_master]} {
+        set total [expr {$total + [clock_latency $register $corner]}]
+        incr count
+      }
+    }
+    lappend offsets [expr {[clock_latency $pin $corner] - $total / $count}]
+  }
+  return $offsets
+}
+
+
+if {$memory_clock_aim ne ""} {
+  foreach inst [concat [instances_of $trie_master] [instances_of $bitmap_master]] {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
+    # the memory's own clock buffer, which the tree builder may have given
+    # a buffer of its own behind it
+    set buffer [[net_driver [[$inst findITerm clk] getNet]] getInst]
+    for {set step 0} {$step < 2 && ![string match sram_clock* [$buffer getName]]} {incr step} {
+      set buffer [[net_driver [[$buffer findITerm A] getNet]] getInst]
+    }
+    if {![string match sram_clock* [$buffer getName]]} {
+      error "cts: no clock buffer of its own ahead of [$inst getName]"
+    }
+    # the leaf net and up to two nets above it, each driven by a tree buffer
+    set best {}
+    foreach net [tree_nets [$buffer findITerm A] 2] {
+      hang_iterm [$buffer findITerm A] $net
+      estimate_parasitics -placement
+      lassign [memory_clock_offsets $pin] ss ff
+      set cost [expr {max(abs($ss - $memory_clock_aim), abs($ff - $memory_clock_aim))}]
+      puts [format "cts: %s clock from %s: %+.1f ps from the mean at SS, %+.1f at FF" [$inst getName] [$net getName] $ss $ff]
+      if {$best eq "" || $cost < [lindex $best 0] - 1.0} {
+        set best [list $cost $net]
+      }
+    }
+    hang_iterm [$buffer findITerm A] [lindex $best 1]
+    puts "cts: [$inst getName] clock from [[lindex $best 1] getName]"
+  }
   estimate_parasitics -placement
 }
 
@@ -208,7 +327,14 @@ unset_dont_use [get_lib_cells HB*]
 apply_way_budgets 20
 repair_timing -setup -setup_margin 20
 remove_way_budgets
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+# Hold cells chosen on placement estimates lose delay on global routes (at
+# the grade's top of run release-8, an HB2xp67 on req_src[1] fell from 64.7
+# to 40.4 ps at FF), so the route stage repaired 133 endpoints a second time
+# and the top held 2,153 hold cells. Where the grade leaves hold to the
+# route stage (top_tree_hold 0), only that stage adds hold cells.
+if {$top_tree_hold} {
+  repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+}
 detailed_placement
 check_placement
 

@@ -24,6 +24,34 @@ write_timing_summary 5_1_grt_before_repair
 
 global_route -start_incremental
 
+# way clocks on global routes
+# Placement estimates misjudge the ways' clock branches: on the grade's top
+# the tree stage read u_way2 2.5 ps after the spine's register mean at SS
+# with one more buffer, global routes 14.8 ps and the routed layout 26.7 ps,
+# which put u_way2's key registers 32.5 ps after the spine's earliest
+# launching register, against the 30 ps bound; u_way1 read -2.5, +2.5 and
+# +9.3 ps. Where the grade sets way_clock_aim, each way's extra buffer of
+# the tree stage is taken out, or one is put in where there is none, if
+# that brings the way nearer way_clock_aim ps from the spine's mean at SS
+# on global routes, by 2 ps or more.
+if {$way_clock_aim ne ""} {
+  foreach inst [instances_of $way_master] {
+    set way [$inst getName]
+    set before [way_clock_offset $way SS]
+    set buffered [toggle_way_clock_buffer $way]
+    estimate_parasitics -global_routing
+    set after [way_clock_offset $way SS]
+    set label [expr {$buffered ? "with one more buffer" : "without its extra buffer"}]
+    if {abs($after - $way_clock_aim) < abs($before - $way_clock_aim) - 2.0} {
+      puts [format "route: %s clock %+.1f ps from the spine's mean at SS, %+.1f %s" $way $before $after $label]
+    } else {
+      toggle_way_clock_buffer $way
+      estimate_parasitics -global_routing
+      puts [format "route: %s clock %+.1f ps from the spine's mean at SS, kept (%+.1f %s)" $way $before $after $label]
+    }
+  }
+}
+
 # clocks of the partition boundaries
 # The tree stage balances the clock on placement estimates, which misjudge
 # a register that stands on a branch of its own. On the grade's top of run

@@ -37,6 +37,19 @@ set power_layers {M1 M5 M8 M9}
 # placement
 set PLACE_DENSITY 0.60
 
+# spare cells (flow/spares.tcl), where the grade sets top_spares
+# Every spine register has a group within spare_reach um (Manhattan, centre
+# to centre), and every register of the result and reverse-path unit and of
+# the tag pipeline's check stages, the logic that both changes of function
+# so far touched, one within spare_near_reach um: a gate 40 um away costs a
+# path about 80 ps at SS, more than the priority stage's slack at the grade.
+# Placement aims inside both by spare_aim_margin um, which the cells that
+# move after it (legalization, repair) may use.
+set spare_near_registers [list u_result.* {u_tag_shift.g_stage\[*\].g_check.*}]
+set spare_reach 40.0
+set spare_near_reach 10.0
+set spare_aim_margin 3.0
+
 # scan
 # Bits 0 to 19 pass through the ways' chains, 20 to 25 are the spine's core
 # chains, 26 the APB chain and 27 the sensor chain.
@@ -128,4 +141,74 @@ proc remove_way_budgets {} {
     unset_path_exceptions -$kind $pin
   }
   set way_budget_exceptions {}
+}
+
+# clock tree helpers of the tree and route stages
+
+proc way_clock_offset {way corner} {
+  global way_master
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ni [list $way_master fakeram_256x64 fakeram7_64x256]} {
+      set total [expr {$total + [clock_latency $pin $corner]}]
+      incr count
+    }
+  }
+  set pin [get_pins $way/clk]
+  return [expr {[clock_latency $pin $corner] + [way_register_mean $way_master] - $total / $count}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the net that ITERM hangs on and up to LEVELS tree nets above it
+proc tree_nets {iterm levels} {
+  set nets [list [$iterm getNet]]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver [lindex $nets end]]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} {
+      break
+    }
+    lappend nets [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc hang_iterm {iterm net} {
+  set inst [$iterm getInst]
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $touch
+}
+
+# Takes the buffer that the tree stage put ahead of a way's clock pin out
+# again, or puts one in where there is none, and returns 1 if the pin now
+# has one.
+proc toggle_way_clock_buffer {way} {
+  set inst [[ord::get_db_block] findInst $way]
+  set clk [$inst findITerm clk]
+  set driver [[net_driver [$clk getNet]] getInst]
+  if {[string match way_clock* [$driver getName]]} {
+    set output [$clk getNet]
+    set input [[$driver findITerm A] getNet]
+    $driver setDoNotTouch 0
+    $clk disconnect
+    $clk connect $input
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    return 0
+  }
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $way/clk] \
+    -buffer_name way_clock -net_name way_clock]
+  set_dont_touch $buffer
+  return 1
 }

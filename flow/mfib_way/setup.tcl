@@ -45,3 +45,11 @@ set power_layers {M1 M5}
 
 # placement
 set PLACE_DENSITY 0.60
+
+# spare cells (flow/spares.tcl), where the grade sets way_spare_sites
+# The groups stand clear of the band, so registers in the band's middle are
+# farther from them than the spine's 40 um. Every way register has a group
+# within spare_reach um (Manhattan, centre to centre); the registers within
+# spare_near_reach um of a group are listed with their slack.
+set spare_reach 60.0
+set spare_near_reach 10.0
