@@ -6,8 +6,15 @@ SIGNOFF_TOP_DIR ?= build/signoff/$(notdir $(release_top))
 .PHONY: hold-groups hold-way-groups hold-top-groups
 .PHONY: test-checks test-check-targets test-check-sensor test-flat-timing test-clock-report test-hold-groups
 
-checks: check-targets check-sensor flat-timing clock-report handoff-check hold-groups port-budgets
-test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report test-handoff-check test-hold-groups test-port-budgets
+# the levels that carry spare cells at each grade (constraints/mfib_grade.tcl:
+# top_spares and way_spare_sites)
+spare_levels_1000 :=
+spare_levels_1100 := mfib
+spare_levels := $(spare_levels_$(GRADE))
+
+checks: check-targets check-sensor flat-timing clock-report handoff-check hold-groups port-budgets $(if $(spare_levels),spare-reach)
+test-checks: test-check-targets test-check-sensor test-flat-timing test-clock-report test-handoff-check test-hold-groups test-port-budgets \
+  $(if $(spare_levels),test-spare-reach)
 
 # utilization, outline, channels and SLVT share of the final layouts
 way_cells := $(checks_dir)/mfib_way/cells.txt
@@ -111,3 +118,21 @@ eco-cones: eco-cones-ss eco-cones-ff
 eco-cones-ss eco-cones-ff: eco-cones-%: $(ECO_CONES_TOP)/6_final.odb $(ECO_CONES_TOP)/final.spef
 	$(call layout,$(release_top_env) RESULTS_DIR=$(ECO_CONES_TOP) REPORTS_DIR=$(checks_dir)/$(notdir $(ECO_CONES_TOP)) \
 	  CORNER=$(call upper,$*),scripts/eco_cones.tcl,$(checks_dir)/$(notdir $(ECO_CONES_TOP))/eco_cones_$*.log)
+
+# reach of the spare cells on the routed levels, with the setup slack at SS
+# of the registers near each group
+.PHONY: spare-reach test-spare-reach $(addprefix spare-reach-,$(spare_levels))
+spare-reach: $(addprefix spare-reach-,$(spare_levels))
+
+spare-reach-mfib_way: $(way)/6_final.odb $(way)/final.spef
+	$(call layout,$(way_env) LEVEL=mfib_way REPORTS_DIR=$(checks_dir)/mfib_way CORNER=SS,scripts/spare_reach.tcl,$(checks_dir)/mfib_way/spare_reach.log)
+
+spare-reach-mfib: $(release_top)/6_final.odb $(release_top)/final.spef
+	$(call layout,$(release_top_env) LEVEL=mfib REPORTS_DIR=$(checks_dir)/mfib CORNER=SS,scripts/spare_reach.tcl,$(checks_dir)/mfib/spare_reach.log)
+
+# the check must miss with the group nearest the priority stage taken out
+test-spare-reach: $(release_top)/6_final.odb $(release_top)/final.spef
+	if $(call layout,$(release_top_env) LEVEL=mfib REPORTS_DIR=$(test_dir) CORNER=SS SPARE_DROP=spare_g01,scripts/spare_reach.tcl,$(test_dir)/spare_reach.log); then \
+	  echo "spare_reach passed with group spare_g01 taken out"; exit 1; \
+	fi
+	grep -q 'spare_reach: MISS near reach' $(test_dir)/spare_reach.log

@@ -117,9 +117,17 @@ $(handoff_dir)/views.txt: scripts/handoff_views.py $(handoff_lefs) $(handoff_lib
 	$(PYTHON_EXE) scripts/handoff_views.py --lef $(handoff_lefs) --lib $(handoff_libs) \
 	  --def $(release_top)/final.def --blocks mfib_way tvsense > $@
 
+# every spare cell of the levels that carry them, with its place and ties
+handoff_spares := $(foreach level,$(spare_levels),$(handoff_dir)/$(level)/$(level)_spare_cells.txt)
+$(handoff_dir)/mfib_way/mfib_way_spare_cells.txt: $(way)/final.def
+$(handoff_dir)/mfib/mfib_spare_cells.txt: $(release_top)/final.def
+$(handoff_spares): scripts/spare_list.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/spare_list.py $(filter %.def,$^) --level $(notdir $(@D)) > $@
+
 handoff_files := $(addprefix $(handoff_dir)/,$(foreach pair,$(handoff_copies),$(word 1,$(subst =, ,$(pair))))) \
   $(handoff_dir)/mfib_way/mfib_way_physical.v $(handoff_dir)/mfib/mfib_physical.v \
-  $(handoff_sdcs) $(budget_sdcs) $(handoff_dir)/views.txt
+  $(handoff_sdcs) $(budget_sdcs) $(handoff_dir)/views.txt $(handoff_spares)
 
 $(handoff_dir)/SHA256SUMS: $(handoff_files)
 	cd $(handoff_dir) && sha256sum $(patsubst $(handoff_dir)/%,%,$^) > SHA256SUMS
