@@ -39,10 +39,7 @@ lib = { slow = "$way_views/mfib_way_ss.lib", typical = "$way_views/mfib_way_tt.l
 macro_mw.mfib_way = 69.20
 
 # The spare cells' inputs are tied through their group's own tie cells and
-# their outputs are left open, so that a later change of function by metal
-# alone can connect them (flow/spares.tcl); until then every spare output is
-# constant, on purpose.
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for a metal-only change of function: inputs tied through the group's tie cells, outputs left open until a change connects them"
+# their outputs are left open (flow/spares.tcl). The structure check finds
+# no constant output, loop or unread input on them (its run on the layout of
+# release 1.4 flagged none), so no [[allow]] entry is listed: one that
+# matches no finding fails.
