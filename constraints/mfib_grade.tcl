@@ -32,6 +32,9 @@
 #                      choosing the tree level that its clock buffer hangs
 #                      from, or "" to leave it where the tree builder put
 #                      it, as the 1.0 GHz top stays
+# way_budget_guard     ps by which the top's route stage takes each way
+#                      pin's budget tighter in its setup repair, 0 at
+#                      1.0 GHz
 # top_spares           1 where the top places groups of spare cells after
 #                      global placement (flow/spares.tcl), 0 for none
 # way_spare_sites      points (x y, microns) at which the way reserves a group
@@ -50,6 +53,7 @@ if {$mfib_grade eq "1000"} {
   set top_tree_hold 1
   set memory_clock_aim ""
   set way_clock_aim ""
+  set way_budget_guard 0.0
   set top_spares 0
   set way_spare_sites ""
 } elseif {$mfib_grade eq "1100"} {
@@ -60,6 +64,7 @@ if {$mfib_grade eq "1000"} {
   set top_tree_hold 0
   set memory_clock_aim -10.0
   set way_clock_aim 0.0
+  set way_budget_guard 60.0
   set top_spares 1
   set way_spare_sites ""
 } else {

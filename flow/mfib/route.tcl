@@ -122,7 +122,15 @@ puts [format "route: %d boundary registers, earliest %s at %+.1f ps from the spi
 # wires came out over the limit once extracted.
 repair_design -slew_margin 10 {*}[router_options repair_design]
 unset_dont_use [get_lib_cells HB*]
-apply_way_budgets 10
+# At the grade the way pins' budgets are taken way_budget_guard ps
+# tighter. On the top of run g-19 global routes read
+# u_way1/near_res_pass_data[13] 50.4 ps inside its 370 ps output budget,
+# and flat timing of the routed levels 9.3 ps outside it (make
+# port-budgets): extraction put the 200 um path from the pin to
+# u_way_merge 56 ps slower than global routes, and the way's view puts its
+# register mean 7 ps before flat timing's. With 60 ps every way pin's
+# budget met flat (run g-20).
+apply_way_budgets 10 $way_budget_guard
 repair_timing -setup -setup_margin 10
 remove_way_budgets
 repair_timing -hold -hold_margin 15 -max_buffer_percent 60

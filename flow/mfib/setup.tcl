@@ -88,7 +88,10 @@ proc way_pin_slack {pin} {
   return [get_property $pin slack_max]
 }
 
-proc apply_way_budgets {margin} {
+# GUARD ps tightens every budget (an input must arrive that much earlier,
+# an output is taken to leave that much later), where the flow's estimates
+# are known to read a way pin's budget looser than flat timing does.
+proc apply_way_budgets {margin {guard 0.0}} {
   global way_master way_budget_exceptions
   set inside [way_register_mean $way_master]
   set applied 0
@@ -111,9 +114,9 @@ proc apply_way_budgets {margin} {
       }
       # how much earlier the budget needs the data than the view does
       if {$kind eq "to"} {
-        set delta [expr {$arrival + $slack - ($mean + 450.0)}]
+        set delta [expr {$arrival + $slack - ($mean + 450.0 - $guard)}]
       } else {
-        set delta [expr {$mean + 370.0 - $arrival}]
+        set delta [expr {$mean + 370.0 + $guard - $arrival}]
       }
       if {$slack - $delta >= $margin} {
         continue
