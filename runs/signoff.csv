@@ -20,19 +20,19 @@ mfib_1100,bench_latency_cycles,13
 mfib_1100,bench_mpps,550
 mfib_1100,bench_traffic_end_ns,35315
 mfib_1100,bench_traffic_start_ns,20744
-mfib_1100,cell_area_um2,1984.31
+mfib_1100,cell_area_um2,1932.96
 mfib_1100,core_area_um2,148365
 mfib_1100,die_area_um2,224042
 mfib_1100,excepted_endpoints,1440
 mfib_1100,exceptions,23
-mfib_1100,hold_slack_ns,0.014118
+mfib_1100,hold_slack_ns,0.011391
 mfib_1100,max_delays_ns,10.909
 mfib_1100,period_ns,0.909
-mfib_1100,power_mw,314.606
-mfib_1100,setup_slack_ns,0.023277
+mfib_1100,power_mw,314.506
+mfib_1100,setup_slack_ns,0.073415
 mfib_1100,synth_cells,7071
 mfib_1100,timed_endpoints,14966
-mfib_1100,wire_length_um,357138
+mfib_1100,wire_length_um,354830
 mfib_eco1,bench_latency_cycles,13
 mfib_eco1,bench_mpps,500
 mfib_eco1,bench_traffic_end_ns,35096
