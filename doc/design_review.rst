@@ -6,7 +6,9 @@ through it and recomputing its budgets. Rows 1 to 12 come from the review of
 the first plan, rows A to C from a second review of the plan after those
 fixes, rows D to G from the review of the way's budget change of release
 1.1, rows H to M from the review of the reverse-path ECO of release 1.2, and
-rows N to R from the review of the 1,100 MHz grade of release 1.3. Bench
+rows N to R from the review of the 1,100 MHz grade of release 1.3, and rows
+S to X from the review of release 1.4, the grade's second base with spare
+cells. Bench
 tests are runs of the top-level testbench, selected with ``+test=NAME``.
 
 .. list-table::
@@ -266,6 +268,78 @@ tests are runs of the top-level testbench, selected with ``+test=NAME``.
      - No change. The workload figure is the edge count times the period
        argument, and the RTL does not depend on the simulated period.
      - bench: the grade's workload run reads 550 Mpps (CI)
+   * - S
+     - The way's band at 909 ps cannot take a change of placement: in runs
+       g-9 and g-10 a few added cells left 107 and 132 global-routing edges
+       short and slew misses over 400 ps. About 12 spare groups placed after
+       global placement beside the select, compare and channel logic would
+       push band cells aside in the crowded column at x 73 to 78 um.
+     - serious
+     - The way's groups go into sites fixed before global placement, clear of
+       the band and of that column, and are kept only if the way then routes
+       without overflow and its slew ECO stage passes as in release 1.3;
+       otherwise the way carries none, and the README gives the figures.
+     - runs w-1 and w-2: both failed (w-1: the slew ECO stage met a 856.7 ps
+       net and stopped with 1,653 routing violations; w-2: global routing
+       stopped 73 edges short), so the way carries no spares and rebuilds
+       byte for byte (run record Release 1.4)
+   * - T
+     - A spare group 40 um from ``u_result.priority_rpf`` adds 75 to 90 um of
+       wire, about 80 to 95 ps at SS with a new gate and its derate, against
+       the priority stage's slack at the grade. Spare buffers cannot win it
+       back.
+     - serious
+     - Spine groups within 10 um of every register of the result and
+       reverse-path unit and the tag pipeline's check stages, in LVT, and
+       within 40 um of every other spine register; the base records each
+       group's place, the reach and the slack of the registers near it.
+     - ``make spare-reach`` (fails on a miss; ``make test-spare-reach``
+       sees it fail with one group taken out) and run record Release 1.4,
+       section Spare cells
+   * - U
+     - A metal-only change on a base first built in the same release is not a
+       change on a frozen design: make would no longer rebuild release 1.3's
+       grade, the new base moves cells in every row, and no released mask is
+       reused.
+     - serious
+     - The release is split. Release 1.4 lays the grade out again for its
+       own reasons (spare cells and hold cells) and says that every mask of
+       the grade is new; release 1.3's grade is rebuilt from its own commit.
+       The change of function follows as release 1.5, by metal only on the
+       frozen 1.4 base, and with cells in free sites at 1.0 GHz. It is not
+       made in release 1.4.
+     - README and run record Release 1.4; release 1.5's frozen checks (not
+       yet run)
+   * - V
+     - An aim of 1,300 hold cells at the grade's top is below what the
+       delayed memories need: the clock buffer of run g-12 ahead of the trie
+       level 5 and bitmap memories accounts for 338 extra cells.
+     - minor
+     - The memories' clocks are set in the tree's balance (the tree level
+       that each memory's clock buffer hangs from), with no buffer ahead of
+       them, and the aim is about 1,350 cells, judged by group.
+     - ``make hold-groups`` on the new base against release 1.3 (run record
+       Release 1.4, section Hold cells)
+   * - W
+     - The spare set named a 4-input NOR; the kit's only ones are
+       ``NOR4xp25`` and ``NOR4xp75``, and the flow bars every ``*xp*`` cell.
+     - minor
+     - The set takes its cells from those that the flow allows, with an AND4
+       in place of the NOR4.
+     - the grade's sign-off of the new base (placement and structure checks
+       with the spares in)
+   * - X
+     - The grade's configurations carry figures of the old layout (the way's
+       frozen exception for its slew ECO stage and the 69.20 mW that the top
+       charges each way), and the 1.0 GHz tops charge each way 63.39 mW,
+       release 1.0's figure, while release 1.1's way measures 63.46 mW.
+     - minor
+     - The figures are taken from the layouts' own runs. The 1.0 GHz tops
+       charge 63.46 mW and were recorded again. The grade's way is release
+       1.3's layout (row S), so its frozen exceptions and its 69.20 mW are
+       still its own runs' figures.
+     - the 1.0 GHz tops' recorded runs (288.57 mW each); the grade's
+       recorded runs of release 1.4
 
 The first review also recomputed the widths of request, key, slot and result,
 the memory counts for each value of ``SLOTS``, the latency and the alignment of

@@ -146,6 +146,14 @@ Top
      - SS, TT, FF, func and shift
      - ``make handoff``
      - ``make handoff-check``
+   * - ``mfib_spare_cells.txt`` (the 1,100 MHz grade from release 1.4)
+     - every spare cell of the top: its group, master, place (lower left
+       corner, um), orientation and the tie net of each input
+     - all
+     - ``make GRADE=1100 handoff``, from the top's final DEF
+     - ``make GRADE=1100 spare-reach`` on the same layout (places and
+       reach); the list's script stops on a spare cell that is not fixed or
+       has no tied input
 
 Sensor
 ~~~~~~

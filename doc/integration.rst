@@ -447,12 +447,16 @@ in these figures are the estimates of *Specification*, section Power.
      - 58.21 mW
      - v3
    * - ``mfib``, four ways and the sensor included
-     - 288.29 mW
-     - 284.42 mW (ways, memories and sensor)
-     - v3, and eco-1 (signoff-7) alike
+     - 288.57 mW
+     - 284.70 mW (ways, memories and sensor)
+     - the recorded runs of release 1.4 (power-1), the top of release 1.1
+       and the ECO's top alike
 
 The sensor alone draws 0.5 mW on ``VDD_SENS``, the estimate of
-the requirements.
+the requirements. Until release 1.4 the tops' configurations charged each
+way 63.39 mW, the figure of release 1.0's way, and read 288.29 mW; with
+release 1.1's 63.46 mW the drop figures below are the same to the
+digits given.
 
 The sign-off also solves the static drop of each rail. The way has a share
 of 0.5% and the top 1.5% of the 2% budget of each core rail, and
@@ -475,7 +479,8 @@ of 0.5% and the top 1.5% of the 2% budget of each core rail, and
      - 1.065% (7.45 mV)
      - 0.481% (3.37 mV)
      - 0.244% (1.71 mV)
-     - v3, and eco-1 (signoff-7) alike
+     - power-1 (release 1.4), the top of release 1.1 and the ECO's top
+       alike
 
 The top's worst ``VDD`` point is a clock buffer of a trie memory at a row end
 of the spine that runs past its last via stack, a gap of the grid at the
@@ -936,6 +941,29 @@ grade's package in ``build/handoff_1100``.
 The clock insertions, slacks, port budget figures, power and static drop in
 the sections above were measured on the 1.0 GHz layouts and do not apply to
 the grade. Its own figures come from the grade's sign-off runs.
+
+Spare cells of the grade (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the grade's top carries 20 groups of spare cells in the
+spine, so that a later change of function can be made by metal alone. A
+group holds 16 combinational LVT gates (two inverters, two buffers, NAND2,
+NOR2, NAND3, NOR3, AND2, OR2, AND4, XOR2, XNOR2, AOI22, OAI22 and AO22) and
+two tie cells of its own; every input is tied and every output is open.
+Their names start with ``spare_``. They are fixed, belong to no scan chain
+and no clock tree, and draw only leakage. There are no spare flip-flops, so
+a metal-only change can add combinational logic near a register but no
+state.
+
+The groups stand where such a change is likely and cheap: every register of
+the result and reverse-path unit and of the tag pipeline's check stages has
+a group within 10 um (a new gate there adds about 20 um of wire), and every
+other spine register one within 40 um (up to about 80 ps at SS). The way
+carries none: two trials of spare sites in the way broke its routing or its
+slew at 909 ps, so the grade's way is release 1.3's layout. The hand-off
+package lists every spare cell with its place and ties in
+``mfib/mfib_spare_cells.txt``, and *Specification*, section The grade's
+second base, gives the reach and the slack near each group.
 
 Known limits
 ------------

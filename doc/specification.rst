@@ -1039,6 +1039,101 @@ strap that close. The grade draws about a tenth more power, and a new
 layout is not given a known gap. The grid of the 1.0 GHz top stays as it
 is.
 
+The grade's second base (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lays the 1,100 MHz grade out again as the base that a later
+change of function alters by metal only. Its function is that of release
+1.2, and the 1.0 GHz layouts do not move. Every mask of the grade's top is
+new. Release 1.3's grade is rebuilt from its own commit (7925726).
+
+Spare cells. A group of spare cells holds 16 combinational LVT cells, all
+of them cells that the flow allows (no ``*xp*`` cell): ``INVx2``,
+``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``NAND3x1``,
+``NOR3x1``, ``AND2x2``, ``OR2x2``, ``AND4x1`` (the kit's 4-input NORs are
+``*xp*`` cells), ``XOR2x1``, ``XNOR2x1``, ``AOI22x1``, ``OAI22x1`` and
+``AO22x1``, with a ``TIELOx1`` and a ``TIEHIx1`` of its own. The inputs of
+the inverters, buffers, NANDs and NORs are tied low, the others high, and
+the outputs are left open. A group takes three rows and 2.4 um, 1.95 um2.
+Group N's cells are named ``spare_gNN_KIND`` and its tie nets
+``spare_gNN_lo`` and ``spare_gNN_hi``. Spares are fixed and marked
+do-not-touch, so no later placement, repair or fill moves, sizes or removes
+them; they join no scan chain and no clock tree. There are no spare
+flip-flops: a change that needs state also changes the clock tree and the
+scan chains, which metal alone cannot do. ``flow/spares.tcl`` builds the
+groups. The sign-off's structure check flags nothing on them (no constant
+output, loop or unread input), so its configuration lists no exception for
+them; an exception that matches no finding would fail.
+
+The grade's top places its groups after global placement and fixes them
+before detailed placement, which pushes placed cells aside. They go where
+the registers stand: first so that every register of the result and
+reverse-path unit (``u_result``) and of the tag pipeline's check stages
+(``u_tag_shift.g_stage[*].g_check``) has a group within 10 um, then so that
+every other spine register has one within 40 um (Manhattan distance,
+centre to centre, aimed 3 um inside both at placement for the cells that
+move after it). Those two units are the logic that both changes of function
+so far touched. A new gate 40 um away adds 75 to 90 um of wire, about 80 ps
+at SS, more than a register near its limit can give; at 10 um it adds about
+20 um. The sensor's keep-out and the memories push some groups aside.
+``make spare-reach`` measures the reach on the routed top, lists each
+group's place and the setup slack at SS of the registers within 10 um of
+it, and fails on a miss.
+
+The way carries no spares. The band at 909 ps does not take a change of
+placement (runs g-9 and g-10), so the way's groups could only go into sites
+fixed before global placement, clear of the band and of channel B's crowded
+west column (x 73 to 78 um), and were to be kept only if the way then
+routed without overflow and its slew ECO stage passed as in release 1.3.
+Two sets of eight sites were tried (run record Release 1.4, runs w-1 and
+w-2): 10 um off the band in channels A, B and C, where the slew ECO stage
+met a net at 856.7 ps and stopped with 1,653 routing violations, and with
+channel A's pair doubled and channel B's pair 22 um off the band, where
+global routing stopped 73 edges short. The way is therefore release 1.3's
+layout, rebuilt byte for byte (``way_spare_sites`` is empty at both
+grades), and a metal-only change reaches the way's logic only through its
+pins.
+
+What a metal-only change can do with them: add combinational logic of up
+to the group's gates near the registers it changes, and re-drive or invert
+a signal, by new wires on M2 and above to the group's pins and by cutting a
+tie. It cannot add state, clock a register anew or change a scan chain. The
+reach is its cost: a gate 10 um from its register adds about 20 um of wire,
+and the registers within 10 um of the 14 groups that serve the result unit
+and the check stages keep +123 ps or more of setup slack at their D pins at
+SS on the new base; ``u_result.priority_rpf`` has +183.1 ps at its D pin,
+6.5 um from group ``spare_g07``. The reach is 7.34 um over those 110
+registers and 36.56 um over all 2,733 spine registers (run record 1,100 MHz
+grade: spare cells of the second base).
+
+Hold cells of the grade's top. Release 1.3's grade top held 2,153 hold
+cells, against 998 at 1.0 GHz; release 1.4's holds 883 (run record 1,100 MHz
+grade: hold cells of the second base). These settings of the grade
+(``constraints/mfib_grade.tcl``) mend their causes and keep the clock and
+the way budgets in bounds, and the 1.0 GHz flow keeps its own:
+
+- ``top_tree_hold`` 0: the top's tree stage repairs no hold, and the route
+  stage repairs it once on global routes, whose estimates the routed layout
+  follows. The tree stage's cells had lost up to 24 ps on global routes, so
+  133 endpoints were repaired twice.
+- ``memory_clock_aim`` -10 ps: each memory's own clock buffer hangs from
+  the tree level whose clock, on placement estimates at SS and FF, comes
+  nearest 10 ps before the spine's register mean. A memory whose clock
+  comes after the registers needs hold delay on every input that they
+  launch into; release 1.3 put one more buffer ahead of two memories
+  instead, and the bitmap memory's 256 data pins then held 447 cells.
+- ``way_clock_aim`` 0: the tree stage balances each way's clock pin by the
+  tree level that it or its own tree buffer hangs from, or by one more
+  buffer, and the route stage takes a way's extra buffer out again, or puts
+  one in, where that brings the way nearer the spine's mean on global
+  routes. This holds the 30 ps bound of the partition boundaries, which
+  the first two settings alone broke (runs g-16 to g-19).
+- ``way_budget_guard`` 60 ps: the route stage's setup repair takes each way
+  pin's budget 60 ps tighter. Global routes had read the path from
+  ``u_way1/near_res_pass_data[13]`` to the spine 56 ps faster than
+  extraction, so that flat timing found that output 9.3 ps outside its
+  370 ps budget (run g-20).
+
 Status
 ------
 
