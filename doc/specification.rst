@@ -1145,7 +1145,9 @@ top of release 1.1 (run record Reverse-path ECO). The way is that of release
 
 Release 1.3 adds the 1,100 MHz grade, the function of release 1.2 laid out
 anew for a 909 ps clock (section The 1,100 MHz grade). The 1.0 GHz releases
-are built as before.
+are built as before. Release 1.4 lays the grade's top out again with spare
+cells and with its hold cells mended at their causes (section The grade's
+second base); the grade's way and the 1.0 GHz layouts do not move.
 
 The RTL is frozen at commit 732e7a2, after the bench found trie and bitmap
 writes overtaking lookups and the cleared bit set again after a short APB

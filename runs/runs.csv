@@ -104,3 +104,13 @@ release-8,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: top of relea
 release-8,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top DEF and GDS equal; SIGNOFF PASS; scan four-state and make checks pass
 release-8,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,the same build: grade way DEF and GDS equal to release-6's; SIGNOFF PASS 69.203 mW wire 273899 um
 release-8,mfib_1100,6_final,0.023,0.000,0.014,0,0,224042,the same build: grade top SIGNOFF PASS 314.61 mW VDD drop 0.517%; flat timing met; clock report met (23.3 ps SS); port budgets met; scan four-state and make checks pass; 2153 top hold cells
+power-1,mfib,6_final,0.117,0.000,0.012,0,0,224042,release-8's layout with each way charged 63.46 mW (release 1.1's way): SIGNOFF PASS --record 288.57 mW; VDD drop 1.065% unchanged
+power-1,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,release-8's layout with each way charged 63.46 mW: SIGNOFF PASS --record 288.57 mW
+w-1,mfib_way_1100,5_eco,0.028,0.000,0.012,112,1653,29778,eight spare groups fixed before global placement 10 um off the band in channels A B and C: routed clean but the slew ECO stage met _02236_ at 856.7 ps and stopped with 1653 violations after five routes; rejected
+w-2,mfib_way_1100,5_route,,,,73,,29778,spare sites with channel A's pair doubled and channel B's 22 um off the band: global routing stopped 73 edges short (GRT-0116); rejected and the way carries none
+g-15,mfib_1100,5_route,0.066,0.000,0.015,0,0,224042,20 spare groups after global placement and no hold repair in the tree stage: 1173 hold cells (526 request 26 scan 576 memory 45 flip-flop); every memory clocked after the registers; figures on global routes
+g-16,mfib_1100,6_final,0.074,0.000,0.015,0,0,224042,memory clock buffers hung from the tree level nearest 10 ps early: 877 hold cells (memory pins 284); clock report missed three way boundaries at SS (34.0 30.5 31.7 ps)
+g-17,mfib_1100,6_final,,,,0,0,224042,way clock pins balanced by tree level or one more buffer on placement estimates: clock report missed spine to u_way2 key at SS (32.5 ps)
+g-18,mfib_1100,6_final,,,,0,0,224042,a tree buffer driving a way pin alone may hang one level up: u_way3 earlier; spine to u_way2 key 38.2 ps at SS
+g-19,mfib_1100,6_final,0.078,0.000,0.014,0,0,224042,the route stage takes a way's extra clock buffer out where global routes show it late: clock report met (21.8 ps SS); 846 hold cells; port budgets missed (u_way1 near_res_pass_data[13] 9.3 ps); SIGNOFF run without record: all checks but the spare exception and record pass
+g-20,mfib_1100,6_final,0.073,0.000,0.011,0,0,224042,the route stage's setup repair takes the way pins' budgets 60 ps tighter: port budgets met (near result +37.7 ps); clock report 23.8 ps; 883 hold cells; sign-off +73.4 ps setup +11.4 ps hold 314.51 mW

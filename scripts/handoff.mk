@@ -125,6 +125,16 @@ $(handoff_spares): scripts/spare_list.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/spare_list.py $(filter %.def,$^) --level $(notdir $(@D)) > $@
 
+# the list must stop on a spare cell that is not fixed (a hand-written DEF
+# in which the NAND2 of group 1 is only placed)
+.PHONY: test-spare-list
+test-spare-list:
+	mkdir -p $(checks_dir)/tests
+	if $(PYTHON_EXE) scripts/spare_list.py tests/cases/spare_loose.def --level mfib > $(checks_dir)/tests/spare_list.log 2>&1; then \
+	  echo "spare_list passed a spare cell that is not fixed"; exit 1; \
+	fi
+	grep -q 'spare_list: 1 spare cells are not fixed, first spare_g01_nand2' $(checks_dir)/tests/spare_list.log
+
 handoff_files := $(addprefix $(handoff_dir)/,$(foreach pair,$(handoff_copies),$(word 1,$(subst =, ,$(pair))))) \
   $(handoff_dir)/mfib_way/mfib_way_physical.v $(handoff_dir)/mfib/mfib_physical.v \
   $(handoff_sdcs) $(budget_sdcs) $(handoff_dir)/views.txt $(handoff_spares)
