@@ -1096,8 +1096,8 @@ pins.
 
 What a metal-only change can do with them: add combinational logic of up
 to the group's gates near the registers it changes, and re-drive or invert
-a signal, by new wires on M2 and above to the group's pins and by cutting a
-tie. It cannot add state, clock a register anew or change a scan chain. The
+a signal, by new wires and vias to the group's pins and by cutting their
+ties. It cannot add state, clock a register anew or change a scan chain. The
 reach is its cost: a gate 10 um from its register adds about 20 um of wire,
 and the registers within 10 um of the 14 groups that serve the result unit
 and the check stages keep +123 ps or more of setup slack at their D pins at
