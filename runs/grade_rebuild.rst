@@ -1,4 +1,13 @@
-1,100 MHz grade: the 1.0 GHz rebuild
+1release-9 (run record Release 1.4) ran ``make signoff`` at 890deaf from an
+empty build folder, after the grade's top gained its spare cells, its hold
+repair on global routes alone, its memory and way clocks in the tree's
+balance and its tighter way budgets, each a setting of the grade that is
+off at 1.0 GHz, and after the tops' configurations began to charge each way
+63.46 mW: the three 1.0 GHz layouts have the SHA-256 of 93e5c0f's build
+again, and their sign-off runs rewrote their rows of ``runs/signoff.csv``
+unchanged but for the tops' power (288.57 mW, from 288.29 mW).
+
+,100 MHz grade: the 1.0 GHz rebuild
 ====================================
 
 The grade changes files that the 1.0 GHz builds read: the constraints now
@@ -25,8 +34,10 @@ written without a time stamp (``scripts/stream_gds.py``).
      - release-4 (d78f28d)
      - release-6 (41a4b64)
      - release-8 (1763768)
+     - release-9 (890deaf)
    * - ``mfib_way/final.def``
      - a267b49d3c02543e
+     - equal
      - equal
      - equal
      - equal
@@ -39,8 +50,10 @@ written without a time stamp (``scripts/stream_gds.py``).
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib/final.def``
      - 845b8a915310591e
+     - equal
      - equal
      - equal
      - equal
@@ -53,6 +66,7 @@ written without a time stamp (``scripts/stream_gds.py``).
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib_eco1/final.def``
      - e1225ae3d3e78c95
      - equal
@@ -60,8 +74,10 @@ written without a time stamp (``scripts/stream_gds.py``).
      - equal
      - equal
      - equal
+     - equal
    * - ``mfib_eco1/final.gds``
      - e0dc3ca85952e866
+     - equal
      - equal
      - equal
      - equal
@@ -118,3 +134,12 @@ register at a partition boundary more than 20 ps early on global routes
 none was buffered, the three 1.0 GHz layouts have the SHA-256 of 93e5c0f's
 build, and their sign-off runs rewrote their rows of ``runs/signoff.csv``
 unchanged.
+
+release-9 (run record Release 1.4) ran ``make signoff`` at 890deaf from an
+empty build folder, after the grade's top gained its spare cells, its hold
+repair on global routes alone, its memory and way clocks in the tree's
+balance and its tighter way budgets, each a setting of the grade that is
+off at 1.0 GHz, and after the tops' configurations began to charge each way
+63.46 mW: the three 1.0 GHz layouts have the SHA-256 of 93e5c0f's build
+again, and their sign-off runs rewrote their rows of ``runs/signoff.csv``
+unchanged but for the tops' power (288.57 mW, from 288.29 mW).
