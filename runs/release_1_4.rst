@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit RELEASE_COMMIT: release 1.2 at 1.0 GHz, whose layouts
+Release 1.4 is commit 8aa1315: release 1.2 at 1.0 GHz, whose layouts
 make rebuilds byte for byte, and the 1,100 MHz grade laid out again as the
 base for a later change of function by metal only, with 20 groups of spare
 cells in its top and the top's hold cells mended at their causes
@@ -13,7 +13,7 @@ its grade is rebuilt from that commit.
 
 The build was made from a fresh clone of 890deaf, with an empty build
 folder and an empty ``HOME``, on 8 threads a stage (run release-9).
-RELEASE_COMMIT differs from 890deaf only in ``runs/signoff.csv``, which that
+8aa1315 differs from 890deaf only in ``runs/signoff.csv``, which that
 build wrote:
 
 .. code-block:: text
@@ -25,12 +25,33 @@ build wrote:
    signoff run signoff/mfib_way_1100.toml --release -j 3 --out build/release/mfib_way_1100
    signoff run signoff/mfib_1100.toml --release -j 3 -D way_views=build/mfib_way_1100/views --out build/release/mfib_1100
 
-MAKE_SUMMARY
+``make signoff`` built the ECO's patched sources, then the 1.0 GHz part and
+the grade side by side, as in release 1.3 (run record Release 1.3). The
+grade's part synthesized the patched copy at 909 ps, laid out its way (with
+the way's slew ECO stage) and its top to GDS, ran both whole sign-offs, the
+scan shift and four-state simulations of its placed levels and ``make
+checks`` on its top, now with the spare cells' reach. ``make signoff`` ended
+with exit 0 after 5,531 s, 92 minutes (05:58 to 07:31 UTC). The release runs
+then ran three at a time at most, since one of release 1.3's was killed for
+want of memory with five at once on the machine's 47 GB.
 
 Verdicts
 --------
 
-VERDICTS
+Whole runs with ``--record``, in the build:
+
+.. code-block:: text
+
+   SIGNOFF PASS mfib_way: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mfib: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mfib_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS mfib_way_1100: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mfib_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With ``--release``, from that build at 8aa1315 beside the specification's
+lock:
+
+RELEASE_VERDICTS
 
 The 1.0 GHz layouts
 -------------------
@@ -90,7 +111,7 @@ GRADE=1100 checks`` in its build.
      - +48 ps (func SS, inside ``u_way3``), +14 ps (FF)
    * - partition interfaces (``make clock-report``)
      - 23.3 ps at SS, 23.9 ps at FF
-     - 23.8 ps at SS (spine to ``u_way2`` key), 15.9 ps or less at FF
+     - 23.8 ps at SS (spine to ``u_way2`` key), 16.7 ps at FF
    * - hold cells of the top: request inputs, scan, memory pins, flip-flops
      - 910, 367, 461, 414 (2,153)
      - 493, 71, 276, 43 (883)
@@ -123,7 +144,40 @@ GRADE=1100 checks`` in its build.
      - top: 20 groups, 360 cells; reach 36.56 um over every spine register
        and 7.34 um over the result unit and check stages; way: none
 
-CHECKS
+Checks of the grade
+-------------------
+
+In the same build (``build/logs/signoff_1100.log``), on the grade's routed
+levels:
+
+- flat timing: met at SS, TT and FF in both modes; worst setup +48 ps
+  (func SS, a way's slot compare in ``u_way3``), worst hold +14 ps (FF).
+- ``make port-budgets``: every budget met at both ends of each net in both
+  modes, at both grades; the closest are the far key outputs' own hold at
+  +24.4 ps (FF), a near result's setup at +37.7 ps and a scan output's at
+  +55.2 ps (SS).
+- ``make clock-report``: every partition boundary within 30 ps, worst
+  23.8 ps at SS and 16.7 ps at FF.
+- ``make hold-groups``: 883 hold cells in the top (run record 1,100 MHz
+  grade: hold cells of the second base), 406 in the way.
+- ``make spare-reach``: 20 groups of 360 cells; reach 36.56 um over 2,733
+  spine registers (bound 40 um) and 7.34 um over the 110 registers of the
+  result unit and the check stages (bound 10 um), with the slack near each
+  group (run record 1,100 MHz grade: spare cells of the second base).
+  ``make GRADE=1100 test-spare-reach`` failed as it must with group
+  ``spare_g01`` taken out (20.90 um against 10 um).
+- ``make check-targets``: SLVT 11.9% in the way, 9.5% in the spine, 11.3%
+  over the engine; the way at 54.02%.
+- ``make check-sensor``: passes (VDD_SENS 0.244%, no cell within 4 um).
+- ``make handoff-check``: 12 of 12 hand-off SDCs reproduce their level's
+  slacks within 3 ps.
+- scan shift: the way's 5 chains and the top's 28 pass; four-state: no
+  unknown output after reset at either level.
+
+The sign-off's structure check flags nothing on the spare cells, and its
+equivalence, LVS, DRC and placement checks pass with them in. The way's
+slew ECO stage and its frozen check are release 1.3's, on the same layout.
+
 
 Open
 ----

@@ -114,3 +114,8 @@ g-17,mfib_1100,6_final,,,,0,0,224042,way clock pins balanced by tree level or on
 g-18,mfib_1100,6_final,,,,0,0,224042,a tree buffer driving a way pin alone may hang one level up: u_way3 earlier; spine to u_way2 key 38.2 ps at SS
 g-19,mfib_1100,6_final,0.078,0.000,0.014,0,0,224042,the route stage takes a way's extra clock buffer out where global routes show it late: clock report met (21.8 ps SS); 846 hold cells; port budgets missed (u_way1 near_res_pass_data[13] 9.3 ps); SIGNOFF run without record: all checks but the spare exception and record pass
 g-20,mfib_1100,6_final,0.073,0.000,0.011,0,0,224042,the route stage's setup repair takes the way pins' budgets 60 ps tighter: port budgets met (near result +37.7 ps); clock report 23.8 ps; 883 hold cells; sign-off +73.4 ps setup +11.4 ps hold 314.51 mW
+release-9,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,make signoff from an empty build folder at 890deaf with --record: way DEF and GDS equal to release-8's; SIGNOFF PASS
+release-9,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: top of release 1.1 DEF and GDS equal; SIGNOFF PASS 288.57 mW with each way at 63.46 mW
+release-9,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top DEF and GDS equal; SIGNOFF PASS 288.57 mW; scan four-state and make checks pass
+release-9,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,the same build: grade way DEF and GDS equal to release-8's (no spare cells); SIGNOFF PASS 69.203 mW
+release-9,mfib_1100,6_final,0.073,0.000,0.011,0,0,224042,the same build: the grade's new top with 20 spare groups; SIGNOFF PASS 314.51 mW VDD drop 0.635%; flat timing met; clock report 23.8 ps; port budgets met; spare reach 36.56 and 7.34 um; 883 hold cells; scan four-state and make checks pass
