@@ -179,6 +179,21 @@ equivalence, LVS, DRC and placement checks pass with them in. The way's
 slew ECO stage and its frozen check are release 1.3's, on the same layout.
 
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of 47ecc73 (release 1.4's records in draft,
+with ``make test-spare-list``), with an empty ``HOME``: every step passed in
+575 s, with three release runs and ``make GRADE=1100 handoff`` on the
+machine at the same time. Its grade step synthesizes the grade's way and
+places it with the floorplan check; the way carries no spare cells, so
+there are no spare sites to hold.
+
+The hand-off package of the grade (``make GRADE=1100 handoff`` in the same
+build): 39 files in ``build/handoff_1100``, with
+``mfib/mfib_spare_cells.txt`` listing the 360 spare cells with their places
+and ties.
+
 Open
 ----
 
