@@ -51,7 +51,18 @@ Whole runs with ``--record``, in the build:
 With ``--release``, from that build at 8aa1315 beside the specification's
 lock:
 
-RELEASE_VERDICTS
+.. code-block:: text
+
+   SIGNOFF PASS mfib_way: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mfib: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mfib_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mfib_way_1100: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mfib_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The two ways' and the grade top's release runs started together at 07:32
+UTC (the ways ended at 07:50, the grade top at 08:15); the 1.0 GHz tops'
+started at 08:00 beside it and ended at 08:42. No more than three ran at
+once, and none was killed.
 
 The 1.0 GHz layouts
 -------------------
