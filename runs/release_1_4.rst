@@ -196,7 +196,9 @@ Continuous integration
 ``.ci/run`` on a fresh clone of 47ecc73 (release 1.4's records in draft,
 with ``make test-spare-list``), with an empty ``HOME``: every step passed in
 575 s, with three release runs and ``make GRADE=1100 handoff`` on the
-machine at the same time. Its grade step synthesizes the grade's way and
+machine at the same time, and again on a fresh clone of c1b8b02, whose later
+commits change records only, in 492 s with the machine otherwise idle. Its
+grade step synthesizes the grade's way and
 places it with the floorplan check; the way carries no spare cells, so
 there are no spare sites to hold.
 
