@@ -273,8 +273,8 @@ is applied and released. The cycle counts at the ports are given in
    * - sensor, ``sens_clk``
      - none of its own
      - ``presetn`` resets it through a request that the APB domain holds
-       until the sensor domain acknowledges it. ``sens_clk`` must run for the
-       reset to arrive, and ``sensor ready`` returns about 200 ns after
+       until the sensor domain acknowledges it. ``sens_clk`` must run while
+       ``presetn`` is low, and ``sensor ready`` returns about 200 ns after
        ``presetn`` rises.
 
 A core reset alone leaves the APB registers and the sensor domain as they
@@ -293,12 +293,11 @@ A way write needs one cycle in which the key bus carries no probe. Requests two
 cycles apart leave none, and a way write then waits as long as they last, with
 ``busy`` set and further commands refused. The parser must therefore leave an
 idle request slot from time to time. A gap of three cycles between two requests
-gives one free cycle, and an empty request slot gives two. Software cannot issue
-way writes faster than one in 12 ``pclk`` cycles (four staging writes, the
-command and a status read, two ``pclk`` cycles each), which is 120 core cycles.
-One idle slot in each 120 cycles therefore lets software write the ways at full
-speed and costs under 2% of the lookup rate. ``WAIT_COUNT`` shows how long the
-last way write waited.
+gives one free cycle, and an empty request slot gives two. A way write that
+meets requests two cycles apart waits for the next idle slot, so with one idle
+slot in each N core cycles a way write takes up to N core cycles longer than
+with no lookups. One idle slot in each 120 cycles costs under 2% of the lookup
+rate. ``WAIT_COUNT`` shows how long the last way write waited.
 
 ``req_rpf_iif`` comes from the unicast lookup two blocks away and has its own,
 later budget. From release 1.2 the unicast lookup must give interface 0 for
@@ -380,7 +379,7 @@ After a reset
 refused while it is set. When software finds it set, it waits for ``core
 ready``, writes 1 to bit 1 of ``STATUS``, and then writes all tables again from
 its copy. A core reset has zeroed them, and software cannot tell an APB reset
-alone from one that came with a core reset. A command written just before the
+alone from one that came with a core reset. A command written just before a core
 reset can be lost, and software also repeats the command that it was issuing.
 
 Power
@@ -919,9 +918,7 @@ Partition port budgets hold at both grades.
 
 A result follows its request by 13 cycles at both grades, which is 11.8 ns
 at 909 ps, and the parser may present a request every second cycle, 550 Mpps
-at 909 ps. The rules of section Request port hold in cycles. Way writes are
-paced by ``pclk``, which does not change, so one idle request slot in each
-120 core cycles still lets software write the ways at full speed.
+at 909 ps. The rules of section Request port hold in cycles.
 
 The power and static drop of the grade are computed with the memory
 estimates scaled with the clock, because a memory's power is almost all

@@ -345,7 +345,8 @@ phase, with ``apb_pready`` high, except while ``presetn`` is low, when
 ``apb_pready`` is low and nothing is accepted. ``apb_prdata`` and
 ``apb_pslverr`` are zero outside an access phase, and ``apb_prdata`` is zero in
 a write. A transfer to an address that is not in the map, or not a multiple of
-four, completes with ``apb_pslverr`` and changes nothing.
+four, completes with ``apb_pslverr`` and changes nothing. A write of a
+read-only register completes without ``apb_pslverr`` and changes nothing.
 
 Registers
 ~~~~~~~~~
@@ -404,13 +405,16 @@ Registers
      - 0
      - [9:0] temperature code, [23:16] voltage code, [31] a code has arrived
 
-The counters saturate at 65,535 and are cleared by a core reset. They are counted
-in the core and copied into the APB domain continuously, so a read returns a
-value that the core held at most 20 ``pclk`` cycles earlier. Reads of
-``STATUS``, the counters and ``CONFIG`` always complete without error, from
-copies held in the APB domain, whatever the state of the core. ``COMMAND`` and
-the staging row are not reset, so that an APB reset cannot change a command in
-flight.
+Bits that the table does not name read 0.
+
+The counters saturate at 65,535 and are cleared by a core reset. They are
+counted in the core and copied into the APB domain continuously, so a read
+returns a value that the core held at most 20 ``pclk`` cycles earlier. After
+``presetn`` rises the counters read 0 for up to three ``pclk`` cycles, until the
+first copy. Reads of ``STATUS``, the counters and ``CONFIG`` always complete
+without error, from copies held in the APB domain, whatever the state of the
+core. ``COMMAND`` and the staging row are not reset, so that an APB reset cannot
+change a command in flight.
 
 Status
 ~~~~~~
@@ -423,14 +427,17 @@ an APB reset still completes and no later command can be taken for it.
 
 ``cleared`` is set by every core reset, and by an APB reset because the APB
 domain cannot tell whether the core was reset meanwhile. Software clears it by
-writing 1 to bit 1 of ``STATUS``. Other bits of that write are ignored.
+writing 1 to bit 1 of ``STATUS``. Other bits of that write are ignored. While
+the core is not ready the bit is set again, so a write of 1 clears it for good
+only once ``core ready`` reads 1.
 
 ``core ready`` is high while the core is out of reset and has finished its clear.
 It is read through a synchronizer that ``presetn`` resets, so it reads 0 for up
 to three ``pclk`` cycles after ``presetn`` rises.
 
 ``sensor ready`` is high while the sensor domain is out of reset and no control
-transfer is in flight.
+transfer is in flight. It returns within 20 ``pclk`` cycles after an accepted
+``SENSOR_CTRL`` write.
 
 Commands
 ~~~~~~~~
@@ -479,17 +486,19 @@ A command replaces the whole row. Way rows are 128 bits and hold parts of
 neighbouring slots, so software keeps a copy of the bucket and writes back the
 bits of slots that it does not change.
 
-A way write is carried on the key bus in the first cycle in which the bus
-carries no probe. Requests spaced two cycles apart leave no such cycle, so the
-write waits as long as they last, and ``WAIT_COUNT`` records how many cycles it
-waited. A trie or bitmap write enters the pipeline in the first cycle in which
-the request stage holds no accepted request, which comes at least every second
-cycle, and travels behind the lookups ahead of it to its memory. Every write
-passes the same pipeline stages as a lookup, so a lookup accepted before the
-write reaches its memory reads the old row and one accepted after reads the new
-row. Software cannot see which cycle a write takes, so the order between a
-lookup and a write to the same row is free until ``busy`` has cleared. From
-then on every lookup accepted sees the new row.
+The core takes a command at the third ``clk`` edge after the ``pclk`` edge that
+completes its ``COMMAND`` write, or the fourth when the first misses setup. A
+way write is carried on the key bus: it is loaded into the key registers at the
+first later edge that loads no probe, and ``WAIT_COUNT`` counts the edges before
+it that loaded one. Requests spaced two cycles apart leave no such edge, so the
+write waits as long as they last. A trie or bitmap write enters the pipeline in
+the first cycle in which the request stage holds no accepted request, which
+comes at least every second cycle, and travels behind the lookups ahead of it to
+its memory. Every write passes the same pipeline stages as a lookup, so a lookup
+accepted before the write reaches its memory reads the old row and one accepted
+after reads the new row. Software cannot see which cycle a write takes, so the
+order between a lookup and a write to the same row is free until ``busy`` has
+cleared. From then on every lookup accepted sees the new row.
 
 Software changes a slot in this order: it writes the row holding the slot's
 valid bit with valid cleared, writes the slot's other rows, and writes the valid
@@ -507,7 +516,8 @@ conversion runs, so software waits for the code before it starts the next
 one. The sensor's codes are captured in the sensor domain when it raises
 ``done``, and carried to ``SENSOR_DATA`` by a second handshake. Each code
 replaces the last, and bit 31 stays set from the first code after an APB
-reset.
+reset. A conversion or code that has not reached ``SENSOR_DATA`` when
+``presetn`` falls gives no code.
 
 Let edge C be the first ``sens_clk`` edge at which the request of an accepted
 ``SENSOR_CTRL`` write is high with setup met. The request rises at the ``pclk``
@@ -529,6 +539,9 @@ the request of the codes is high with setup met. That request rises at
    * - ``pclk`` D + 2
      - ``SENSOR_DATA`` takes the codes, and a read that completes after this
        edge returns them
+
+A conversion runs from C + 2 to C + 18, so a start sampled at C + 19 or later
+begins a new one.
 
 A write that clears ``enable`` stops a running conversion if the sensor
 samples it at or before the conversion's edge C + 18, and no code arrives
@@ -582,10 +595,10 @@ APB reset
 ~~~~~~~~~
 
 While ``presetn`` is low, ``apb_pready`` is low and the APB registers take their
-reset values. ``COMMAND`` and the staging row keep their contents. A command that
-the core already holds still completes. A transfer in the first ``pclk`` cycle
-after ``presetn`` rises completes as usual. Commands are refused until ``busy``
-and ``cleared`` are low.
+reset values. ``COMMAND`` and the staging row keep their contents. A command
+accepted before ``presetn`` falls still completes. A transfer whose setup phase
+is in the cycle in which ``presetn`` rises, or later, completes as usual.
+Commands are refused until ``busy`` and ``cleared`` are low.
 
 ``presetn`` also resets the sensor domain. The reset request is held in the
 ``pclk`` domain until the sensor domain acknowledges it, so that a reset of one
