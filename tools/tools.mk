@@ -26,6 +26,10 @@ netlist_sim = $(SIM) $(SIM_FLAGS) -nospecify --timescale 1ns/1ps --top $(1) -f $
 # the file list and plusargs are added
 bench_sim = $(SIM) $(SIM_FLAGS) --timescale 1ns/1ps --top $(1)
 
+# $(call random_start,MODULE,SEED) starts every flip-flop of MODULE and the
+# modules below it from a two-state value drawn from SEED
+random_start = --two-state=random:$(2) --two-state-module $(1)
+
 # every tool that the flow calls must be on the path
 .PHONY: tools-check
 tools-check:
