@@ -5,7 +5,9 @@ The engine is verified at its ports by one self-checking testbench,
 ``mfib_tb``, and its reference model, ``mfib_model_pkg``. Both are written from
 *Interface* and read nothing inside the design, which the bench instantiates
 once as ``dut``. The way partition has no bench of its own. Its sign-off runs
-the same bench with the mutants placed in the four ways of the top.
+the same bench with the mutants placed in the four ways of the top. A second
+bench, ``mfib_reset_tb``, checks the counters and the sensor domain after an
+APB reset (section Reset bench).
 
 Testbench
 ---------
@@ -220,6 +222,143 @@ The grade's workload run reads 550 Mpps and 13 cycles (``signoff run
 signoff/mfib_1100.toml --only bench``, also in CI). No case is added for the
 grade, whose RTL and testbench are those of release 1.2, and the grade's
 whole sign-off runs measure coverage and draw mutants on them again.
+
+Reset bench
+-----------
+
+``mfib_reset_tb`` in ``tests/mfib_reset_tb.sv`` is a second, smaller bench of
+``mfib`` for what the ports show after an APB reset. The bench in ``tb/`` is
+the specification's locked bench and is unchanged, so these runs stand in a
+bench of their own. It keeps the forms of ``mfib_tb``: the design stands once
+as ``dut`` and is seen only at its ports, ``clk`` takes its period from
+``+period_ns``, a run is chosen with ``+test=NAME`` and ``+seed=N``, each run
+has a watchdog on simulated time, and the last line reads ``BENCH PASS`` only
+when no check failed. The bench has its own APB requester, which changes
+``presetn`` and the APB inputs 2 ns after a rising edge of ``pclk``. It holds
+no model and no tables. Requests carry random keys, and their results are not
+checked.
+
+Edge E is the ``pclk`` edge that samples ``presetn`` high after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Content
+     - Checks
+   * - ``counter_reset``
+     - Requests in about 60% of ``clk`` cycles keep ``DROP_COUNT`` counting.
+       ``presetn`` pulses of 41, 20, 16, 1, 2, 3, 24, 30, 17 and 5 ``pclk``
+       cycles, each given three times at a random phase of the counter copy,
+       are each followed by 18 back-to-back ``DROP_COUNT`` reads. The first
+       read has its setup phase in the cycle in which ``presetn`` rises, one
+       cycle later or two cycles later.
+     - A read returns the bench's own drop count at one of the 22 ``pclk``
+       edges before the read completes, or 0 when it completes at or before
+       edge E + 8.
+   * - ``sensor_reset``
+     - 240 cases of two ``presetn`` pulses of one or two ``pclk`` cycles, 1 to
+       30 cycles apart, the first at either phase of ``sens_clk``. From the
+       cycle after the second pulse, software writes ``SENSOR_CTRL`` with
+       enable, start and a trim back to back until a write is taken, or polls
+       ``STATUS`` and writes once ``sensor ready`` is read.
+     - ``sensor ready`` reads 0 in the first read after the reset. Once it
+       has been read as 1 it reads 1 until a write is taken, and that write
+       completes without ``apb_pslverr``. A taken write reads back its enable
+       and trim, its code reaches ``SENSOR_DATA`` within 60 ``pclk`` cycles,
+       and ``sensor ready`` reads 1 again by then.
+   * - ``sensor_power_up``
+     - All three clocks run from the start. ``presetn`` is low at the first
+       ``pclk`` edge alone and ``rst_n`` stays low. From the cycle after edge
+       2, software writes ``SENSOR_CTRL`` = 0x2703 back to back until a write
+       is taken (odd seed), or polls ``STATUS`` first (even seed).
+     - as ``sensor_reset``
+
+The 22 edges are the 20 cycles of *Interface*, section Registers, and two more
+for the bench's sampling and the three ``clk`` cycles by which the core counts
+behind a request. Before ``sensor ready`` has been read as 1, a
+``SENSOR_CTRL`` write may be refused or taken, but a taken one must convert.
+``SENSOR_DATA`` reads 0 after the reset until the code arrives, and the code
+must then equal the sensor model's value for the trim. The code is due at
+``pclk`` edge D + 2 of *Interface*, section Sensor, about 45 ``pclk`` cycles
+after the write, and the bench allows 60.
+
+The ``sensor_power_up`` run takes the first ``sens_clk`` edge from its seed,
+between 0.1 and 20.1 ns, because a random start state alone does not reach
+every order of the first edges of the three clocks. The fault of release 1.4
+in this run needs a power-up level in the sensor side's reset synchronizer,
+which has no reset, so the run is repeated from random start states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Runs
+   * - ``make test-resets``
+     - The three runs in the four-state simulator, with the files of ``make
+       test`` followed by the bench. A run passes when its last line is
+       ``BENCH PASS``. With ``GRADE=1100`` the runs get ``+period_ns=0.909``.
+   * - ``make test-power-up``
+     - ``sensor_power_up`` for seeds 1 to 48, each from a random two-state
+       start of every flip-flop in ``mfib`` drawn from the seed. It prints
+       the number of seeds that failed and fails if any did.
+
+The RTL of release 1.4 fails both targets at both grades, and the RTL in
+``rtl/`` passes them. The ``sensor_power_up`` run of ``make test-resets``
+starts from unknown values and passes on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Run or target
+     - Release 1.4
+     - ``rtl/``
+   * - ``counter_reset``
+     - After each of the 18 pulses of 16 cycles or more, a read completing
+       at E + 3 to E + 8 returns a copy from before the reset. The first
+       failure: ``DROP_COUNT`` reads 112 at E + 3 after 41 cycles, expected
+       166 to 216.
+     - passes, with 0 read up to E + 8
+   * - ``sensor_reset``
+     - Fails in the four cases of one-cycle pulses with gaps 6 and 7. A write
+       taken at E + 4 reads back 0 and brings no code, and in the polled cases
+       the write after ``sensor ready`` was read is refused, or ``sensor
+       ready`` falls first.
+     - passes, with writes taken from E + 14 to E + 20
+   * - ``make test-power-up``
+     - 8 of 48 seeds fail in the same two ways
+     - 0 of 48 seeds fail
+
+The runs simulate 23 us, 217 us and 0.65 us. Their run times were measured on
+a machine loaded by other jobs. The sign-off configuration does not list the
+bench yet, so its row comes from a coverage run with the bench added as an
+extra bench. Lines and branches stayed at 100% there, and its mutant check has
+not been run with the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``counter_reset``
+     - ``sensor_reset``
+     - ``sensor_power_up``
+   * - sign-off's Verilator build, coverage check
+     - 0.3 s
+     - 1.7 s
+     - 0.03 s
+   * - Verilator build of ``VERILATE`` in ``tools/tools.mk``
+     - 6.0 s
+     - 3.5 s
+     - 0.04 s
+   * - four-state simulator, ``make test-resets``
+     - 3 s
+     - 3 s
+     - under 1 s
+
+``make test-resets`` takes 6 s and ``make test-power-up`` about 19 s.
 
 Coverage
 --------

@@ -117,3 +117,50 @@ scan-eco-sim: $(cell_models) $(way_placed) $(eco_netlist) $(way_chains) $(eco_ch
 xprop-eco-sim: $(cell_models) $(way_placed) $(eco_netlist)
 	$(call simulate,$(scan_dir)/mfib_eco1,xprop,xprop_top_tb, \
 	  $(top_sources) $(way_placed) $(eco_netlist) tests/xprop_top_tb.sv)
+
+# second testbench, on the APB reset's effect on the counters and the sensor domain
+reset_dir := build/reset_bench$(grade)
+reset_files := $(bench_rtl) $(bench_models) tests/mfib_reset_tb.sv
+reset_runs := counter_reset sensor_reset sensor_power_up
+reset_period := $(if $(grade),+period_ns=0.909)
+power_up_seeds := $(shell seq 1 48)
+
+# $(call bench_passed,LOG) is true when the last line of LOG is BENCH PASS
+bench_passed = [ "$$(grep -v '^ *$$' $(1) | tail -n 1)" = "BENCH PASS" ]
+
+.PHONY: test-resets test-power-up
+
+test-resets:
+	mkdir -p $(reset_dir)
+	printf '%s\n' $(reset_files) > $(reset_dir)/files.f
+	@failed=0; \
+	for run in $(reset_runs); do \
+	  log=$(reset_dir)/$$run.log; \
+	  SECONDS=0; \
+	  $(call bench_sim,mfib_reset_tb) -f $(reset_dir)/files.f +test=$$run $(reset_period) > $$log 2>&1; \
+	  if $(call bench_passed,$$log); then \
+	    echo "pass $$run ($$SECONDS s)"; \
+	  else \
+	    echo "FAIL $$run ($$SECONDS s, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(reset_runs)) runs failed"; \
+	test $$failed -eq 0
+
+# the power-up run from a random two-state start of the design, once a seed
+test-power-up:
+	mkdir -p $(reset_dir)/power_up
+	printf '%s\n' $(reset_files) > $(reset_dir)/files.f
+	@failed=0; \
+	for seed in $(power_up_seeds); do \
+	  log=$(reset_dir)/power_up/seed_$$seed.log; \
+	  $(call bench_sim,mfib_reset_tb) $(call random_start,mfib,$$seed) -f $(reset_dir)/files.f \
+	    +test=sensor_power_up +seed=$$seed $(reset_period) > $$log 2>&1; \
+	  if $(call bench_passed,$$log); then \
+	    echo "pass seed $$seed"; \
+	  else \
+	    echo "FAIL seed $$seed ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(power_up_seeds)) seeds failed"; \
+	test $$failed -eq 0
