@@ -410,10 +410,10 @@ Bits that the table does not name read 0.
 The counters saturate at 65,535 and are cleared by a core reset. They are
 counted in the core and copied into the APB domain continuously, so a read
 returns a value that the core held at most 20 ``pclk`` cycles earlier. After
-``presetn`` rises the counters read 0 for up to three ``pclk`` cycles, until the
-first copy. Reads of ``STATUS``, the counters and ``CONFIG`` always complete
-without error, from copies held in the APB domain, whatever the state of the
-core. ``COMMAND`` and the staging row are not reset, so that an APB reset cannot
+``presetn`` rises the counters read 0 until the first copy, which is taken at
+the eighth ``pclk`` edge after the edge that samples ``presetn`` high. Reads of
+``STATUS``, the counters and ``CONFIG`` always complete without error, from
+copies held in the APB domain, whatever the state of the core. ``COMMAND`` and the staging row are not reset, so that an APB reset cannot
 change a command in flight.
 
 Status

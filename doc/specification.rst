@@ -283,11 +283,15 @@ separate reset net crosses the inner way. The cycle counts at both edges of
 resets the APB domain directly. It resets the sensor domain through a request
 that is held in the ``pclk`` domain until the sensor domain acknowledges it. A
 ``presetn`` of one ``pclk`` cycle therefore still reaches the sensor domain.
-The request takes up to three ``sens_clk`` cycles to arrive and the
-acknowledge up to four ``pclk`` cycles to return and drop the request, and the
-same again on release. ``sensor ready`` therefore returns within about 200 ns
-(20 ``pclk`` cycles) after ``presetn`` rises, and sensor control writes are
-refused until then.
+The acknowledge is taken only from the ninth ``pclk`` edge after the last edge
+that samples ``presetn`` low. By then both synchronizers of the handshake hold
+samples of this request alone, since the request needs up to three
+``sens_clk`` cycles (six ``pclk`` cycles) to pass. Before then they can still
+show a level left from power-up, when the sensor side's synchronizer has no
+reset, or from the release of an earlier request. Release then takes up to
+three ``sens_clk`` cycles and the acknowledge up to four ``pclk`` cycles to
+fall, so ``sensor ready`` returns within about 200 ns (20 ``pclk`` cycles)
+after ``presetn`` rises, and sensor control writes are refused until then.
 
 After an APB reset ``busy`` stays set until synchronizers refilled after the
 reset show that the core holds no command and that its acknowledge is low. A
@@ -339,7 +343,8 @@ data only on buses that are held still while their request synchronizes.
      - ``clk`` to ``pclk``
      - Four-phase snapshot loop. The core loads a holding register and raises
        its request, and the APB side copies the holding register when the
-       request arrives.
+       request arrives. The first request after ``presetn`` is acknowledged
+       without a copy.
    * - sensor control
      - ``pclk`` to ``sens_clk``
      - Four-phase handshake on ``SENSOR_CTRL``.
@@ -348,7 +353,8 @@ data only on buses that are held still while their request synchronizes.
      - Codes captured on ``done``, then a four-phase handshake.
    * - sensor domain reset
      - ``pclk`` to ``sens_clk``
-     - Request held until acknowledged.
+     - Request held until acknowledged, with the acknowledge taken only once
+       the request has passed the synchronizer.
    * - ``rst_n``
      - asynchronous to ``clk``
      - Two-stage synchronizer.
@@ -358,7 +364,12 @@ four ``pclk`` cycles old when it is copied. A counter read therefore returns a
 value at most about 13 ``pclk`` cycles old, inside the bound given in
 *Interface*, section Registers. After a core reset the loop restarts only after 63 ``clk``
 cycles, which is longer than the three ``pclk`` cycles that the APB side may
-still take to copy on the old request.
+still take to copy on the old request. While ``presetn`` is low the APB side
+holds its acknowledge low, so a request that the core raised before or during
+the reset stands through it with a value from before the reset. The APB side
+therefore acknowledges the first request after ``presetn`` without a copy, and
+copies the next one, which the core loads only after the reset. That copy is
+taken at the eighth ``pclk`` edge after the edge that samples ``presetn`` high.
 
 In the constraints each path across a handshake is bounded to one cycle of the
 faster clock of the pair (1 ns between ``clk`` and ``pclk``, 10 ns between

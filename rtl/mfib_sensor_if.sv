@@ -45,10 +45,27 @@ module mfib_sensor_if (
 
   // sensor domain reset
   // the request is held past presetn until the sensor domain answers, so that a one-cycle presetn still reaches it
+  // the answer is taken only from eight pclk cycles after presetn, when both synchronizers hold samples of this
+  // request alone, because before that they can still show a level from power-up or from an earlier request
+  localparam logic [3:0] RESET_HOLD = 4'd8;
+
+  logic [3:0] reset_age;
+  logic reset_aged;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      reset_age <= 4'd0;
+    end else if (!reset_aged) begin
+      reset_age <= reset_age + 4'd1;
+    end
+  end
+
+  assign reset_aged = reset_age == RESET_HOLD;
+
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       reset_request <= 1'b1;
-    end else if (reset_acknowledge_sync) begin
+    end else if (reset_aged & reset_acknowledge_sync) begin
       reset_request <= 1'b0;
     end
   end

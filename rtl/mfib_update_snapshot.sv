@@ -89,7 +89,19 @@ module mfib_update_snapshot (
     .q(running_sync)
   );
 
-  assign copy = request_sync & !acknowledge & running_sync;
+  // a request raised before or during presetn stands through it with a value from before the reset,
+  // so the first request after presetn is acknowledged without a copy
+  logic stale;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      stale <= 1'b1;
+    end else if (request_sync & !acknowledge) begin
+      stale <= 1'b0;
+    end
+  end
+
+  assign copy = request_sync & !acknowledge & running_sync & !stale;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
