@@ -300,6 +300,7 @@ proc spare_distance {a b} {
 # points. Returns the centres, CENTRES with the new ones.
 proc spare_cover {points candidates radius centres first} {
   set index $first
+  set widened 0
   while 1 {
     set open [lmap p $points {
       set near 0
@@ -328,8 +329,15 @@ proc spare_cover {points candidates radius centres first} {
         set best_count $count
       }
     }
+    # A register that stands apart from every candidate left becomes a
+    # candidate itself, once.
+    if {$best_count == 0 && !$widened} {
+      set candidates [concat $candidates $open]
+      set widened 1
+      continue
+    }
     if {$best_count == 0} {
-      error "spares: [llength $open] points have no candidate within $radius um"
+      error "spares: [llength $open] points have no candidate within $radius um, first at ([join [lindex $open 0] {, }])"
     }
     # A candidate whose group must stand off it (in a keep-out, say) and
     # then reaches no open point is dropped.
