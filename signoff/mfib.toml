@@ -30,3 +30,11 @@ lib = { slow = "$way_views/mfib_way_ss.lib", typical = "$way_views/mfib_way_tt.l
 # written outside build/signoff, where the top would otherwise look for it.
 [power]
 macro_mw.mfib_way = 63.46
+
+# the reset bench of tests/ (make test-resets), a second bench of the same
+# top, whose runs the coverage and mutant checks count beside the locked
+# bench's twelve
+[[extra_bench]]
+top = "mfib_reset_tb"
+files = ["tests/mfib_reset_tb.sv"]
+plusargs = ["+test=counter_reset", "+test=sensor_reset", "+test=sensor_power_up"]

@@ -43,3 +43,11 @@ macro_mw.mfib_way = 69.20
 # no constant output, loop or unread input on them (its run on the layout of
 # release 1.4 flagged none), so no [[allow]] entry is listed: one that
 # matches no finding fails.
+
+# the reset bench of tests/ (make test-resets), a second bench of the same
+# top, whose runs the coverage and mutant checks count beside the locked
+# bench's twelve
+[[extra_bench]]
+top = "mfib_reset_tb"
+files = ["tests/mfib_reset_tb.sv"]
+plusargs = ["+test=counter_reset", "+test=sensor_reset", "+test=sensor_power_up"]

@@ -68,3 +68,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 78
+
+# the reset bench of tests/ (make test-resets), a second bench of the same
+# top, whose runs the coverage and mutant checks count beside the locked
+# bench's twelve
+[[extra_bench]]
+top = "mfib_reset_tb"
+files = ["tests/mfib_reset_tb.sv"]
+plusargs = ["+test=counter_reset", "+test=sensor_reset", "+test=sensor_power_up"]
