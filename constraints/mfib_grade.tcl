@@ -35,6 +35,10 @@
 # way_budget_guard     ps by which the top's route stage takes each way
 #                      pin's budget tighter in its setup repair, 0 at
 #                      1.0 GHz
+# boundary_clock_guard ps before the spine's register mean at SS on global
+#                      routes past which the top's route stage gives a
+#                      spine register at a partition boundary one more clock
+#                      buffer
 # top_spares           1 where the top places groups of spare cells after
 #                      global placement (flow/spares.tcl), 0 for none
 # way_spare_sites      points (x y, microns) at which the way reserves a group
@@ -54,6 +58,7 @@ if {$mfib_grade eq "1000"} {
   set memory_clock_aim ""
   set way_clock_aim ""
   set way_budget_guard 0.0
+  set boundary_clock_guard 15.0
   set top_spares 0
   set way_spare_sites ""
 } elseif {$mfib_grade eq "1100"} {
@@ -65,6 +70,7 @@ if {$mfib_grade eq "1000"} {
   set memory_clock_aim -10.0
   set way_clock_aim 0.0
   set way_budget_guard 60.0
+  set boundary_clock_guard 20.0
   set top_spares 1
   set way_spare_sites ""
 } else {

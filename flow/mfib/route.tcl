@@ -61,10 +61,14 @@ if {$way_clock_aim ne ""} {
 # that u_way2's key registers stood 42.4 ps after it at SS, against the
 # 30 ps bound of the partition boundary that make clock-report holds. Each
 # spine register that launches onto a way's key inputs or captures a way's
-# results, and whose clock comes more than 20 ps before the spine's register
-# mean at SS on global routes, gets a clock buffer ahead of its pin. The
-# 1.0 GHz top's earliest such register stands 12.5 ps before the mean
-# there, so its layout stays as released.
+# results, and whose clock comes more than boundary_clock_guard ps before
+# the spine's register mean at SS on global routes, gets a clock buffer
+# ahead of its pin. The grade's guard is 20 ps. The 1.0 GHz top's is 15 ps,
+# because there u_way2's registers stand up to 14.9 ps after the spine's
+# mean at FF: on the top laid out with the APB-side mends, the east key
+# valid and write registers read 19.3 and 19.0 ps early at SS on global
+# routes, kept no buffer, and came out 15.2 ps early at FF once routed, so
+# that the spine to u_way2 key boundary read 30.1 ps at FF.
 proc boundary_registers {} {
   global way_master
   set names {}
@@ -106,7 +110,7 @@ foreach name $boundary {
   if {$earliest eq "" || $offset < [lindex $earliest 0]} {
     set earliest [list $offset $name]
   }
-  if {$offset < -20.0} {
+  if {$offset < -$boundary_clock_guard} {
     puts [format "route: %s clock %+.1f ps from the spine's mean at SS, one more buffer" $name $offset]
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
       -buffer_name boundary_clock -net_name boundary_clock]
