@@ -11,13 +11,16 @@ SHA-256 sum in ``build/handoff/SHA256SUMS``. The outline, pins, clocks and
 power of the levels are given in *Integration notes*.
 
 From release 1.2 the top's files are those of the ECO's top
-(``build/mfib_eco1``), the routed top of release 1.1 with the reverse-path
-ECO (run record Reverse-path ECO), and the way's files are those of release
-1.1. Figures in this manual come from the layouts of run v3 (commit 0e35677)
-and, for the top, of run eco-1 on them, from which ``make handoff`` built the
-package. The whole sign-off runs of the way and of the ECO's top passed
+(``build/mfib_eco1``), the routed top with the reverse-path ECO (run record
+Reverse-path ECO), and the way's files are those of release 1.1. Figures in
+this manual come from the layouts of run v3 (commit 0e35677) and, for the
+top, of run eco-1 on them, from which ``make handoff`` built the package of
+release 1.2. The whole sign-off runs of the way and of the ECO's top passed
 (signoff-5 and signoff-7) and give the sign-off's own figures. The targets
-named beside each figure produce it again.
+named beside each figure produce it again. Since release 1.4 the top is laid
+out again with the APB-side mends (run mend-2). The package holds the same
+files, and the top's own figures of that build, those of ``make
+handoff-check`` among them, are in the run record APB-side mends.
 
 Views
 -----

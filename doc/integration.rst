@@ -8,15 +8,13 @@ takes the results. It is delivered as a hardened block that contains the four
 way partitions (``mfib_way``) and the sensor, with the views listed in
 *Hand-off package*. What each port does is given in *Interface*.
 
-Figures in this manual come from the layouts of run v3 (commit 0e35677),
-which the release build of release 1.1 gives again (run record Release 1.1).
-The top of release 1.2 is that of run v3 with the reverse-path ECO (run
-eco-1, run record Reverse-path ECO). Its power, drop and hold slack equal
-v3's to the digits given here, and its setup slack at SS is 1 ps less
-(+115.9 ps in signoff-7).
-The whole sign-off runs of the way and the top on these layouts passed, and
-they give power, static drop and the sign-off's own slack and skew. The
-target named beside each figure produces it again.
+The way's figures in this manual come from its layout of run v3 (commit
+0e35677), which make still rebuilds byte for byte. The top was laid out
+again with the APB-side mends, and the reverse-path ECO of release 1.2 runs
+on it (run mend-2, run record APB-side mends). The top's figures come from
+that build: its recorded sign-off runs, which give power, static drop and
+the sign-off's own slack and skew, and ``make checks``. The target named
+beside each figure produces it again.
 
 .. image:: images/mfib_layout.png
    :alt: routed top level, ways west to east with the spine in the middle
@@ -24,9 +22,8 @@ target named beside each figure produces it again.
 .. image:: images/mfib_way_layout.png
    :alt: routed way partition, five memory columns with the band across them
 
-The pictures show the routed top of release 1.2 (run eco-1, the top of run
-v3 with the ECO's ten cells) and the routed way of run v3 at their own
-scales. ``make readme-picture README_DEF=build/mfib_eco1/final.def`` draws
+The pictures show the routed ECO top of run mend-2 and the routed way of
+run v3 at their own scales. ``make readme-picture README_DEF=build/mfib_eco1/final.def`` draws
 the top, and ``make way-readme-picture`` draws the way from its final DEF. In
 the way, the ten memories stand in two rows of five columns with the band
 between them, and the near edge (east as drawn) carries the key and result pins.
@@ -179,7 +176,7 @@ transition of their tables (``build/handoff/views.txt``).
 The budgets of the request, result and APB ports count from the mean clock
 arrival at the block's registers. ``make clock-report`` times both levels
 flat and takes the mean over all 12,878 registers on ``clk``, those of the
-ways included. On run v3 it is 424.9 ps at SS and 261.6 ps at FF. The
+ways included. On run mend-2 it is 434.0 ps at SS and 266.0 ps at FF. The
 registers behind the ports stand close to that mean.
 
 .. list-table::
@@ -191,17 +188,18 @@ registers behind the ports stand close to that mean.
      - FF, spread and worst offset (ps)
    * - ``req_`` capture
      - 298
-     - 9.1, +10.9
-     - 4.6, -3.2
+     - 19.6, -12.4
+     - 8.0, -14.2
    * - ``res_`` launch
      - 53
-     - 9.1, +7.5
-     - 4.7, -5.5
+     - 1.9, +5.4
+     - 5.8, -7.4
 
-Inside each way the tree takes 185.9 to 186.2 ps at SS and 106.3 to 106.6 ps
+Inside each way the tree takes 185.6 to 185.9 ps at SS and 106.2 to 106.3 ps
 at FF from the way's clock pin to the mean of its 2,636 registers, which
 spread over 28.0 to 28.1 ps at SS and 15.4 ps at FF. The inner ways get
-their clock about 17 ps later than the outer ones.
+their clock about 4 ps later than the outer ones at SS and 10 ps later at
+FF.
 
 .. list-table::
    :header-rows: 1
@@ -212,33 +210,33 @@ their clock about 17 ps later than the outer ones.
      - Clock pin, FF (ps)
      - Registers from the mean, FF (ps)
    * - ``u_way0``
-     - 227.7
-     - -29.2 to -1.2
-     - 146.4
-     - -14.5 to +0.9
+     - 243.1
+     - -23.6 to +4.5
+     - 155.1
+     - -10.5 to +4.9
    * - ``u_way1``
-     - 245.2
-     - -12.1 to +15.9
-     - 162.9
-     - +1.8 to +17.2
+     - 248.7
+     - -17.7 to +10.3
+     - 166.5
+     - +1.0 to +16.4
    * - ``u_way2``
-     - 244.9
-     - -12.4 to +15.6
-     - 163.5
-     - +2.4 to +17.8
+     - 248.2
+     - -18.4 to +9.7
+     - 165.3
+     - -0.3 to +15.1
    * - ``u_way3``
-     - 227.1
-     - -29.9 to -1.8
-     - 146.7
-     - -14.2 to +1.2
+     - 245.5
+     - -21.2 to +6.8
+     - 156.7
+     - -8.9 to +6.5
 
 The registers on the two sides of each partition boundary are at most
-21.5 ps apart at SS (``u_way3`` to ``u_way2``, result) and 23.5 ps at FF
-(spine to ``u_way2``, key), against a bound of 30 ps. The sign-off bounds
+12.4 ps apart at SS and 24.2 ps at FF (both spine to ``u_way1``, key),
+against a bound of 30 ps. The sign-off bounds
 the skew at each level's port registers to 50 ps from the mean. In the
-whole runs on run v3 it is at most 9.8 ps in the way (FF) and 16.3 ps at
-the top (SS). The way's registers spread over 15.8 ps and the top's own over
-30.6 ps. A chip-level timer that reads the top's timing views gets
+whole runs it is at most 9.8 ps in the way (FF, run v3) and 20.1 ps at the
+top (SS, run mend-2). The way's registers spread over 15.8 ps and the top's
+own over 32.5 ps. A chip-level timer that reads the top's timing views gets
 these insertions from the views. One that times the netlist with its SPEF
 uses the hand-off SDCs, whose numbers hold the arrival of the reference
 register (*Hand-off package*, section Constraints).
@@ -446,16 +444,13 @@ in these figures are the estimates of *Specification*, section Power.
      - 58.21 mW
      - v3
    * - ``mfib``, four ways and the sensor included
-     - 288.57 mW
+     - 288.69 mW
      - 284.70 mW (ways, memories and sensor)
-     - the recorded runs of release 1.4 (power-1), the top of release 1.1
-       and the ECO's top alike
+     - mend-2, the top from ``rtl/`` and the ECO's top alike
 
 The sensor alone draws 0.5 mW on ``VDD_SENS``, the estimate of
-the requirements. Until release 1.4 the tops' configurations charged each
-way 63.39 mW, the figure of release 1.0's way, and read 288.29 mW; with
-release 1.1's 63.46 mW the drop figures below are the same to the
-digits given.
+the requirements. The tops' configurations charge each way 63.46 mW, the
+figure of release 1.1's way.
 
 The sign-off also solves the static drop of each rail. The way has a share
 of 0.5% and the top 1.5% of the 2% budget of each core rail, and
@@ -475,16 +470,16 @@ of 0.5% and the top 1.5% of the 2% budget of each core rail, and
      -
      - v3
    * - ``mfib``, limit 1.5% (``VDD_SENS`` 1%)
-     - 1.065% (7.45 mV)
-     - 0.481% (3.37 mV)
+     - 1.058% (7.40 mV)
+     - 0.512% (3.58 mV)
      - 0.244% (1.71 mV)
-     - power-1 (release 1.4), the top of release 1.1 and the ECO's top
-       alike
+     - mend-2, the ECO's top (the top from ``rtl/`` 1.058% and 0.512% too)
 
-The top's worst ``VDD`` point is a clock buffer of a trie memory at a row end
-of the spine that runs past its last via stack, a gap of the grid at the
-row ends beside the trie memories' clock pins (run record Top static drop
-in release 1.1).
+The top's worst ``VDD`` point is a port buffer at a row end of the spine
+near the north edge centre, and its worst ``VSS`` point a trie memory's clock
+buffer beside it. The row ends there run past their last via stack, a gap of
+the grid beside the trie memories' clock pins (run record Top static drop in
+release 1.1).
 
 Scan
 ----
@@ -514,7 +509,7 @@ are synchronous and act only through the data inputs of the flip-flops, so
    * - 26
      - APB domain
      - ``pclk``
-     - 372
+     - 377
    * - 27
      - sensor domain
      - ``sens_clk``
@@ -529,9 +524,10 @@ starts with the eight ``SDFLx1`` that drive the sensor's ``en``, ``start``
 and ``trim``, followed by the rising-edge flip-flops of the sensor domain.
 The order is in the delivered netlists and in the chain lists of the package
 (``mfib_scan_chains.txt`` and ``mfib_way_scan_chains.txt``), which the
-placement writes. On the placed netlists of run v3, ``make scan-sim``
+placement writes. On the placed netlists of run mend-2, ``make scan-sim``
 shifted 602 bits through all 28 chains of the top and 579 bits through the
-5 chains of the way, and every chain passed. Paths between the three clock
+5 chains of the way, and every chain passed; ``make scan-eco-sim`` passed on
+all 28 chains of the ECO's top. Paths between the three clock
 domains are not timed for hold, and a capture cycle must therefore pulse one
 clock at a time. The memories and the sensor are not on the chains.
 
@@ -569,13 +565,15 @@ section Constraints).
 
 Flat timing times both levels together, with the way's netlist and SPEF in
 every way instance, in func and shift at SS, TT and FF (``make
-flat-timing``, run record *Flat timing of both levels*). On run v3 every
-session met setup and hold. The worst paths were +63 ps of setup (func, SS),
-the slot compare into the result register inside ``u_way1``, and +12 ps of
-hold (FF), the scan link from the second stage of the core reset
-synchronizer to the first trie level in the spine. Every partition crossing
-met with at least 70 ps, including the far way's round trip through the
-inner way.
+flat-timing``, run record *Flat timing of both levels*). On the ECO's top
+of run mend-2 every session met setup and hold. The worst paths were +63 ps
+of setup (func, SS), the slot compare into the result register inside
+``u_way2``, and +15 ps of hold (FF), a scan link between two key registers
+of the spine (``u_request.west_key_data``). Every partition crossing met with
+at least 62 ps, including the far way's round trip through the inner way;
+the closest is the way reset from ``u_reset.east_rst_n`` into ``u_way2`` at
+FF, whose register the route stage clocks later (*Specification*, section
+The 1,100 MHz grade).
 
 Partition port budgets
 ----------------------
@@ -638,7 +636,8 @@ launching register's clock pin and the early budget derived from it. A pin
 with no timed path, such as a tied or unconnected one, is left out. The
 target fails if any group misses its budget. The table is its output.
 
-The table below is that output for the layouts of run v3.
+The table below is that output, written by ``scripts/port_budget_table.py``,
+for the ECO's top of run mend-2 with the way of run v3.
 
 .. list-table::
    :header-rows: 1
@@ -657,69 +656,69 @@ The table below is that output for the layouts of run v3.
    * - near key
      - func
      - 450
-     - 428.4
-     - +21.6
+     - 435.3
+     - +14.7
      - 30
-     - 77.6
-     - +47.6
+     - 81.0
+     - +51.0
      - 82.4
      - budget 42.4
-     - u_way1/near_key_data[34] SS; u_way1/near_key_data[173] FF; u_way3/near_key_data[174] FF
+     - u_way2/near_key_data[210] SS; u_way2/near_key_data[2] FF; u_way3/near_key_data[174] FF
    * - far key
      - func
      - 370
-     - 667.6
-     - +297.6
+     - 678.3
+     - +308.3
      - 68
-     - -4.7
-     - +9.3
-     - 77.3
-     - +9.3
-     - u_way1/far_key_valid SS; u_way1/far_key_data[199] FF; u_way2/far_key_data[219] FF
+     - 5.5
+     - +32.2
+     - 100.2
+     - +32.2
+     - u_way1/far_key_valid SS; u_way2/far_key_data[199] SS; u_way2/far_key_data[0] FF, 0.3 of it the wire in the way
    * - near result
      - func
      - 370
-     - 459.8
-     - +89.8
+     - 473.4
+     - +103.4
      - 53
-     - 16.2
-     - +9.1
-     - 62.1
-     - +9.1
-     - u_way2/near_res_pass_data[12] SS; u_way3/near_res_data[31] FF; u_way0/near_res_pass_data[7] FF
+     - 11.3
+     - +31.6
+     - 84.6
+     - +31.6
+     - u_way1/near_res_pass_data[20] SS; u_way0/near_res_data[31] FF; u_way1/near_res_data[2] FF, 0.2 of it the wire in the way
    * - far result
      - func
      - 450
-     - 266.0
-     - +184.0
+     - 281.0
+     - +169.0
      - 15
-     - 72.3
-     - +57.3
+     - 77.6
+     - +62.6
      - 82.8
      - budget 42.8
-     - u_way1/far_res_data[3] SS; u_way2/far_res_data[2] FF; u_way2/far_res_data[2] FF
+     - u_way2/far_res_data[3] SS; u_way1/far_res_data[2] FF; u_way2/far_res_data[2] FF
    * - reset in
      - func
      - 450
-     - 306.4
-     - +143.6
+     - 239.1
+     - +210.9
      - 30
-     - 76.5
-     - +46.5
-     - 85.2
-     - budget 45.2
-     - u_way2/near_key_rst_n SS; u_way1/near_key_rst_n FF; u_way1/near_key_rst_n FF
+     - 64.8
+     - +34.8
+     - 67.4
+     - budget 27.4
+     - u_way0/near_key_rst_n SS; u_way2/near_key_rst_n FF; u_way2/near_key_rst_n FF
    * - reset out
      - func
      - 370
-     - 794.4
-     - +424.4
+     - 804.6
+     - +434.6
      - 68
-     - -22.4
-     - +29.5
-     - 97.5
-     - +29.5
-     - u_way2/far_key_rst_n SS; u_way1/far_key_rst_n FF; u_way2/far_key_rst_n FF
+     - -14.2
+     - +46.2
+     - 114.2
+     - +46.2
+     - u_way1/far_key_rst_n SS; u_way2/far_key_rst_n FF; u_way2/far_key_rst_n FF, 16.6 of it the wire in the way
    * - scan in
      - func
      - held by case analysis
@@ -734,14 +733,14 @@ The table below is that output for the layouts of run v3.
    * - scan out
      - func
      - 370
-     - 383.4
-     - +13.4
+     - 396.3
+     - +26.3
      - 8
-     - -82.7
-     - +48.3
-     - 56.3
-     - +48.3
-     - u_way3/scan_out[4] SS; u_way0/scan_out[3] FF; u_way1/scan_out[4] FF
+     - -102.9
+     - +62.0
+     - 70.0
+     - +62.0
+     - u_way3/scan_out[0] SS; u_way1/scan_out[2] FF; u_way3/scan_out[3] FF, 5.5 of it the wire in the way
    * - way_id
      - func
      - bounded to 1000 ps, no hold
@@ -756,102 +755,102 @@ The table below is that output for the layouts of run v3.
    * - clock
      - func
      - 30 between neighbours
-     - 18.8
-     - +11.2
+     - 11.3
+     - +18.7
      -
      -
      -
      -
      -
-     - u_way2 and u_way3 SS
+     - u_way0 and u_way1 FF
    * - near key
      - shift
      - 450
-     - 428.4
-     - +21.6
+     - 435.3
+     - +14.7
      - 30
-     - 77.6
-     - +47.6
+     - 81.0
+     - +51.0
      - 82.4
      - budget 42.4
-     - u_way1/near_key_data[34] SS; u_way1/near_key_data[173] FF; u_way3/near_key_data[174] FF
+     - u_way2/near_key_data[210] SS; u_way2/near_key_data[2] FF; u_way3/near_key_data[174] FF
    * - far key
      - shift
      - 9370
-     - 9667.6
-     - +297.6
+     - 9678.3
+     - +308.3
      - 68
-     - -4.7
-     - +9.3
-     - 77.3
-     - +9.3
-     - u_way1/far_key_valid SS; u_way1/far_key_data[199] FF; u_way2/far_key_data[219] FF
+     - 5.5
+     - +32.2
+     - 100.2
+     - +32.2
+     - u_way1/far_key_valid SS; u_way2/far_key_data[199] SS; u_way2/far_key_data[0] FF, 0.3 of it the wire in the way
    * - near result
      - shift
      - 9370
-     - 9459.8
-     - +89.8
+     - 9473.4
+     - +103.4
      - 53
-     - 16.2
-     - +9.1
-     - 62.1
-     - +9.1
-     - u_way2/near_res_pass_data[12] SS; u_way3/near_res_data[31] FF; u_way0/near_res_pass_data[7] FF
+     - 11.3
+     - +31.6
+     - 84.6
+     - +31.6
+     - u_way1/near_res_pass_data[20] SS; u_way0/near_res_data[31] FF; u_way1/near_res_data[2] FF, 0.2 of it the wire in the way
    * - far result
      - shift
      - 450
-     - 266.0
-     - +184.0
+     - 281.0
+     - +169.0
      - 15
-     - 72.3
-     - +57.3
+     - 77.6
+     - +62.6
      - 82.8
      - budget 42.8
-     - u_way1/far_res_data[3] SS; u_way2/far_res_data[2] FF; u_way2/far_res_data[2] FF
+     - u_way2/far_res_data[3] SS; u_way1/far_res_data[2] FF; u_way2/far_res_data[2] FF
    * - reset in
      - shift
      - 450
-     - 306.4
-     - +143.6
+     - 239.1
+     - +210.9
      - 30
-     - 76.5
-     - +46.5
-     - 85.2
-     - budget 45.2
-     - u_way2/near_key_rst_n SS; u_way1/near_key_rst_n FF; u_way1/near_key_rst_n FF
+     - 64.8
+     - +34.8
+     - 67.4
+     - budget 27.4
+     - u_way0/near_key_rst_n SS; u_way2/near_key_rst_n FF; u_way2/near_key_rst_n FF
    * - reset out
      - shift
      - 9370
-     - 9794.4
-     - +424.4
+     - 9804.6
+     - +434.6
      - 68
-     - -22.4
-     - +29.5
-     - 97.5
-     - +29.5
-     - u_way2/far_key_rst_n SS; u_way1/far_key_rst_n FF; u_way2/far_key_rst_n FF
+     - -14.2
+     - +46.2
+     - 114.2
+     - +46.2
+     - u_way1/far_key_rst_n SS; u_way2/far_key_rst_n FF; u_way2/far_key_rst_n FF, 16.6 of it the wire in the way
    * - scan in
      - shift
      - 5000
-     - 4602.4
-     - +397.6
+     - 4640.2
+     - +359.8
      - 0
-     - 79.5
-     - +79.5
+     - 92.4
+     - +92.4
      -
      -
-     - u_way3/scan_in[2] SS; u_way1/scan_in[3] FF
+     - u_way3/scan_in[3] SS; u_way1/scan_in[3] FF
    * - scan out
      - shift
      - 4970
-     - 5483.4
-     - +513.4
+     - 5496.3
+     - +526.3
      - 8
-     - -82.7
-     - +48.3
-     - 56.3
-     - +48.3
-     - u_way3/scan_out[4] SS; u_way0/scan_out[3] FF; u_way1/scan_out[4] FF
+     - -102.9
+     - +62.0
+     - 70.0
+     - +62.0
+     - u_way3/scan_out[0] SS; u_way1/scan_out[2] FF; u_way3/scan_out[3] FF, 5.5 of it the wire in the way
    * - way_id
      - shift
      - bounded to 1000 ps, no hold
@@ -866,34 +865,30 @@ The table below is that output for the layouts of run v3.
    * - clock
      - shift
      - 30 between neighbours
-     - 18.8
-     - +11.2
+     - 11.3
+     - +18.7
      -
      -
      -
      -
      -
-     - u_way2 and u_way3 SS
+     - u_way0 and u_way1 FF
 
 Every port group keeps its budget in both modes, at both ends of its nets.
-The closest are the func ``scan_out`` (13.4 ps inside, ``u_way3``), the
-latest near key input (21.6 ps inside, bit 34 of ``u_way1`` at SS), and the
-outputs' own early arrivals (9.3 ps over the key outputs' 68 ps, 9.1 ps over
-the result outputs' 53 ps). The top's setup repair holds the way pins to
-these budgets (run record Way budgets from the top); before it did, three
+The closest are the latest near key input (14.7 ps inside, bit 210 of
+``u_way2`` at SS), the func ``scan_out`` (26.3 ps inside, ``u_way3``), and
+the outputs' own early arrivals at the way's pins (31.6 ps over the result
+outputs' 53 ps and 32.2 ps over the key outputs' 68 ps). An output's own
+arrival is the arrival at its driver in flat timing, which gives none at a
+pin of the way's hierarchy, plus the wire inside the way from the driver to
+the pin, taken at FF on the way's own layout (since release 1.3; run record
+1,100 MHz grade: closure, g-14). The top's setup repair holds the way pins
+to these budgets (run record Way budgets from the top); before it did, three
 key bits of ``u_way2`` arrived up to 16.7 ps late and a func ``scan_out``
 was needed 56.0 ps early (run v2). In shift, the top's routes from its scan
-ports to the way pins take up to 602.4 ps of the 1 ns between the top's
+ports to the way pins take up to 640.2 ps of the 1 ns between the top's
 4 ns budgets and the way's 5 ns ones. The clock pins of neighbouring ways
-arrive within 18.8 ps of each other, against 30 ps.
-
-The outputs' own early arrivals in this table were read at each output's
-driver, since flat timing gives no arrival at a pin of the way's hierarchy.
-Since release 1.3 ``make port-budgets`` adds the wire inside the way from
-the driver to the pin, taken at FF on the way's own layout, so that the hold
-budget is held at the pin: on the layouts of release 1.2 the closest
-outputs then keep 32.3 ps over their budgets, key and result alike (run
-record 1,100 MHz grade: closure, g-14).
+arrive within 11.3 ps of each other, against 30 ps.
 
 The 1,100 MHz grade
 -------------------
@@ -942,8 +937,9 @@ the grade. Its own figures come from the grade's sign-off runs.
 Spare cells of the grade (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.4 the grade's top carries 20 groups of spare cells in the
-spine, so that a later change of function can be made by metal alone. A
+From release 1.4 the grade's top carries groups of spare cells in the spine
+(22 groups in the current layout), so that a later change of function can
+be made by metal alone. A
 group holds 16 combinational LVT gates (two inverters, two buffers, NAND2,
 NOR2, NAND3, NOR3, AND2, OR2, AND4, XOR2, XNOR2, AOI22, OAI22 and AO22) and
 two tie cells of its own; every input is tied and every output is open.
@@ -977,5 +973,5 @@ Known limits
 - The port budgets were measured at SS and FF, and the clock report covers
   SS and FF. Flat timing also ran at TT.
 - Flat timing, the port budgets, the clock report, the hand-off check and
-  the scan shift simulation ran on the layouts of run v3, on which the whole
-  sign-off runs of both levels also ran.
+  the scan shift simulation ran on the ECO's top of run mend-2 with the way
+  of run v3, on which the whole sign-off runs of both levels also ran.

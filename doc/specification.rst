@@ -1023,17 +1023,23 @@ breaks the slew limit only once extracted goes to the way's ECO stage, and
 at 909 ps its reroutes through the band failed. The top's tree stage, at
 both grades, buffers a way's clock pin that stands more than 30 ps before
 the spine's registers at SS, because the tree builder left two of the
-grade's ways 44 to 49 ps early. No 1.0 GHz way pin stands more than 21.8 ps
-early, so the 1.0 GHz top is unchanged. The tree builder balances on
+grade's ways 44 to 49 ps early. On the 1.0 GHz top laid out with the
+APB-side mends it left ``u_way0`` and ``u_way3`` 31.7 and 35.0 ps early,
+and both took the buffer. The tree builder balances on
 placement estimates, which misjudge a register on a branch of its own: on
 the grade's top the register of the east ways' reset stood 2.3 ps after the
 spine's mean at SS by those estimates and 35.1 ps before it on the routed
 layout, 42.4 ps before ``u_way2``'s key registers against the 30 ps bound.
 The top's route stage, at both grades, therefore gives a spine register at
-a partition boundary one more clock buffer where it stands more than 20 ps
-before the spine's mean at SS on global routes. No 1.0 GHz register stands
-more than 12.5 ps early there, so the 1.0 GHz top is unchanged (run record
-1,100 MHz grade: closure, g-13). SLVT cells are chosen by the repair within
+a partition boundary one more clock buffer where it stands more than
+``boundary_clock_guard`` before the spine's mean at SS on global routes
+(run record 1,100 MHz grade: closure, g-13). The guard is 20 ps at the
+grade and 15 ps at 1.0 GHz, where ``u_way2``'s registers stand up to about
+15 ps after the spine's mean at FF. With a 20 ps guard the 1.0 GHz top
+laid out with the APB-side mends kept the east key valid and write
+registers unbuffered at 19.3 and 19.0 ps early, and once routed they stood
+15.2 ps early at FF, 30.1 ps before ``u_way2``'s latest key register (run
+record APB-side mends). SLVT cells are chosen by the repair within
 the 28% limit.
 
 The memory power estimates are the 1.0 GHz figures of section Power scaled
@@ -1087,7 +1093,10 @@ move after it). Those two units are the logic that both changes of function
 so far touched. A new gate 40 um away adds 75 to 90 um of wire, about 80 ps
 at SS, more than a register near its limit can give; at 10 um it adds about
 20 um. The sensor's keep-out and the memories push some groups aside.
-``make spare-reach`` measures the reach on the routed top, lists each
+Group centres are chosen from every third register's place, and a register
+that none of those reaches becomes a candidate itself, so a register that
+stands apart, such as a reset tree register by a way, gets a group of its
+own. ``make spare-reach`` measures the reach on the routed top, lists each
 group's place and the setup slack at SS of the registers within 10 um of
 it, and fails on a miss.
 
@@ -1111,15 +1120,17 @@ a signal, by new wires and vias to the group's pins and by cutting their
 ties. It cannot add state, clock a register anew or change a scan chain. The
 reach is its cost: a gate 10 um from its register adds about 20 um of wire,
 and the registers within 10 um of the 14 groups that serve the result unit
-and the check stages keep +123 ps or more of setup slack at their D pins at
-SS on the new base; ``u_result.priority_rpf`` has +183.1 ps at its D pin,
-6.5 um from group ``spare_g07``. The reach is 7.34 um over those 110
-registers and 36.56 um over all 2,733 spine registers (run record 1,100 MHz
-grade: spare cells of the second base).
+and the check stages keep +113 ps or more of setup slack at their D pins at
+SS; ``u_result.priority_rpf`` has +141.2 ps at its D pin, 6.0 um from group
+``spare_g06``. The grade's top holds 22 groups. The reach is 7.18 um over
+those 110 registers and 35.10 um over all 2,738 spine registers (run record
+APB-side mends, run mend-2).
 
 Hold cells of the grade's top. Release 1.3's grade top held 2,153 hold
-cells, against 998 at 1.0 GHz; release 1.4's holds 883 (run record 1,100 MHz
-grade: hold cells of the second base). These settings of the grade
+cells, against 998 at 1.0 GHz; release 1.4's held 883 (run record 1,100 MHz
+grade: hold cells of the second base). The top laid out again with the
+APB-side mends holds 1,723, with the same settings, and 1,245 at 1.0 GHz; the
+cause of that rise is not traced (run record APB-side mends). These settings of the grade
 (``constraints/mfib_grade.tcl``) mend their causes and keep the clock and
 the way budgets in bounds, and the 1.0 GHz flow keeps its own:
 

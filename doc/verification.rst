@@ -333,10 +333,12 @@ starts from unknown values and passes on both.
      - 0 of 48 seeds fail
 
 The runs simulate 23 us, 217 us and 0.65 us. Their run times were measured on
-a machine loaded by other jobs. The sign-off configuration does not list the
-bench yet, so its row comes from a coverage run with the bench added as an
-extra bench. Lines and branches stayed at 100% there, and its mutant check has
-not been run with the bench.
+a machine loaded by other jobs. The three top configurations list the bench
+as an extra bench of the same top, so the sign-off's coverage and mutant
+checks count its runs beside the locked bench's twelve. At a release only
+the design's own bench binds those two checks. With it, the whole sign-off
+runs of the three tops in run mend-2 gave lines and branches at 100% and
+mutants caught at 100% in both draws.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +347,7 @@ not been run with the bench.
      - ``counter_reset``
      - ``sensor_reset``
      - ``sensor_power_up``
-   * - sign-off's Verilator build, coverage check
+   * - sign-off's Verilator build
      - 0.3 s
      - 1.7 s
      - 0.03 s
