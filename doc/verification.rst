@@ -307,7 +307,16 @@ which has no reset, so the run is repeated from random start states.
 
 The RTL of release 1.4 fails both targets at both grades, and the RTL in
 ``rtl/`` passes them. The ``sensor_power_up`` run of ``make test-resets``
-starts from unknown values and passes on both.
+starts from unknown values and passes on both. The targets take another RTL
+through ``bench_rtl``, so release 1.4's can be run from a work tree of its
+commit::
+
+   git worktree add /tmp/release-1.4 8aa1315
+   make test-resets test-power-up \
+     bench_rtl="/tmp/release-1.4/rtl/mfib_pkg.sv $(ls /tmp/release-1.4/rtl/*.sv | grep -v mfib_pkg | tr '\n' ' ')"
+
+A run stops after ten errors, so the first row below was counted with that
+limit raised in a copy of the bench outside the tree.
 
 .. list-table::
    :header-rows: 1
