@@ -119,3 +119,10 @@ release-9,mfib,6_final,0.117,0.000,0.012,0,0,224042,the same build: top of relea
 release-9,mfib_eco1,6_final,0.116,0.000,0.012,0,0,224042,the same build: ECO top DEF and GDS equal; SIGNOFF PASS 288.57 mW; scan four-state and make checks pass
 release-9,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,the same build: grade way DEF and GDS equal to release-8's (no spare cells); SIGNOFF PASS 69.203 mW
 release-9,mfib_1100,6_final,0.073,0.000,0.011,0,0,224042,the same build: the grade's new top with 20 spare groups; SIGNOFF PASS 314.51 mW VDD drop 0.635%; flat timing met; clock report 23.8 ps; port budgets met; spare reach 36.56 and 7.34 um; 883 hold cells; scan four-state and make checks pass
+mend-1,mfib_1100,3_place,,,,,,224042,first grade top from the mended sources in the working build: stopped in the place stage (spares: 1 points have no candidate within 37.0 um); the cover now adds open registers as candidates (2cf93c9)
+mend-1,mfib_eco1,6_final,,,,,,224042,first 1.0 GHz top and ECO top from the mended sources in the working build: make clock-report missed FF spine to u_way2 key 30.1 ps against 30; the route stage's boundary guard became a grade setting of 15 ps (a0c629b)
+mend-2,mfib_way,6_final,0.074,0.000,0.011,0,0,29778,make signoff from an empty build folder at a0c629b with --record: way DEF and GDS equal to release-9's; SIGNOFF PASS
+mend-2,mfib,6_final,0.109,0.000,0.015,0,0,224042,the same build: top from rtl/ with the APB-side mends (2738 registers) new; SIGNOFF PASS 288.69 mW VDD drop 1.058%
+mend-2,mfib_eco1,6_final,0.109,0.000,0.015,0,0,224042,the same build: ECO stage unchanged on the new top (10 cells added 26 nets rerouted); SIGNOFF PASS 288.69 mW; flat timing met; clock report 24.2 ps at FF; port budgets met; 1245 hold cells; scan four-state and make checks pass
+mend-2,mfib_way_1100,6_final,0.046,0.000,0.015,0,0,29778,the same build: grade way DEF and GDS equal to release-9's; SIGNOFF PASS 69.203 mW
+mend-2,mfib_1100,6_final,0.062,0.000,0.012,0,0,224042,the same build: grade top new with 22 spare groups; SIGNOFF PASS 314.73 mW VDD drop 0.593%; flat timing met; clock report 26.1 ps; port budgets met; spare reach 35.10 and 7.18 um; 1723 hold cells; scan four-state and make checks pass
