@@ -369,9 +369,24 @@ ended at 05:11 and 05:12:
    SIGNOFF PASS mfib_eco1: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS mfib_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-A release run binds only the design's own bench in its coverage and mutant
+The two ways followed at 05:11 and ended at 05:33 and 05:34:
+
+.. code-block:: text
+
+   SIGNOFF PASS mfib_way: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mfib_way_1100: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+
+None was killed. A release run binds only the design's own bench in its coverage and mutant
 checks, so there the reset bench is not counted; the recorded runs above
 counted it.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 31c402d with an empty ``HOME`` passed in
+12 min 17 s ("ci: every step passed", exit 0), with the two ways' release
+runs beside it. It runs ``make test-resets test-power-up`` (0 of 3 runs and
+0 of 48 seeds failed) and ``make GRADE=1100 test-resets`` (0 of 3).
 
 Open
 ----
