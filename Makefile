@@ -11,9 +11,9 @@ export NUM_CORES ?= 8
 export TMPDIR := /tmp
 PYTHON_EXE ?= python3
 
-# clock grade: 1000 builds the 1.0 GHz releases (1.0 to 1.2), 1100 the
-# 1,100 MHz grade of release 1.3 from the sources of release 1.2, into
-# folders of its own. The constraints and the layout scripts read the grade's
+# clock grade: 1000 builds the 1.0 GHz way and top from rtl/, and the ECO's
+# top on it; 1100 builds the 1,100 MHz grade from the patched copy of the
+# sources (build/eco/src), into folders of its own. The constraints and the layout scripts read the grade's
 # values by name from constraints/mfib_grade.tcl, through MFIB_GRADE.
 GRADE ?= 1000
 ifeq ($(GRADE),1000)

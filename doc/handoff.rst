@@ -17,8 +17,8 @@ this manual come from the layouts of run v3 (commit 0e35677) and, for the
 top, of run eco-1 on them, from which ``make handoff`` built the package of
 release 1.2. The whole sign-off runs of the way and of the ECO's top passed
 (signoff-5 and signoff-7) and give the sign-off's own figures. The targets
-named beside each figure produce it again. Since release 1.4 the top is laid
-out again with the APB-side mends (run mend-2). The package holds the same
+named beside each figure produce it again. Main lays the top out again from
+``rtl/`` with the APB-side mends (run mend-2). The package holds the same
 files, and the top's own figures of that build, those of ``make
 handoff-check`` among them, are in the run record APB-side mends.
 

@@ -895,7 +895,7 @@ The 1,100 MHz grade
 
 Release 1.3 delivers the block in a second grade for pipelines whose parser
 and replication engine run at 1.1 GHz. The grade has the function and ports
-of release 1.2 and runs ``clk`` at a period of 909 ps. ``pclk``,
+of the 1.0 GHz top and runs ``clk`` at a period of 909 ps. ``pclk``,
 ``sens_clk``, scan shift at 100 MHz, the outline, the pin edges and layers,
 the bump sites and the supplies are those of the sections above.
 

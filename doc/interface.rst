@@ -6,8 +6,10 @@ way partition ``mfib_way``. It is the reference for the testbench and its model.
 Cycle numbers count rising edges of the clock named. Edge 1 is the ``clk`` edge
 that captures a request.
 
-The manual describes release 1.2. Release 1.2 is the RTL of release 1.1 in
-``rtl/`` with the patches in ``eco/`` applied, and differs from it only in the
+The manual describes the RTL in ``rtl/`` with the patches in ``eco/``
+applied, which is release 1.2 with the two APB-side mends: the counters after
+``presetn`` (section Registers) and the sensor domain's reset acknowledge
+(section APB reset). Release 1.2 differs from release 1.1 only in the
 reverse-path check (section Priority and reverse path).
 
 Clocks and resets
@@ -39,9 +41,8 @@ The three clocks are asynchronous to one another. Every flip-flop resets
 synchronously. In scan shift (``scan_en`` high) all three clocks run at
 100 MHz.
 
-The 1,100 MHz grade of release 1.3 has the RTL of release 1.2, so every
-cycle rule of this manual holds at both grades. Only the period of ``clk``
-differs.
+The 1,100 MHz grade has the same RTL, so every cycle rule of this manual
+holds at both grades. Only the period of ``clk`` differs.
 
 Request and result ports
 ------------------------

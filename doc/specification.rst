@@ -861,8 +861,8 @@ The 1,100 MHz grade
 ~~~~~~~~~~~~~~~~~~~
 
 The 1,100 MHz grade is a second implementation of the engine for pipelines
-whose parser and replication engine run at 1.1 GHz. Its RTL is that of
-release 1.2, the RTL in ``rtl/`` with the patches in ``eco/`` applied. Both
+whose parser and replication engine run at 1.1 GHz. Its RTL is that of the
+1.0 GHz top, the RTL in ``rtl/`` with the patches in ``eco/`` applied. Both
 levels are synthesized and laid out anew for a ``clk`` period of 909 ps,
 starting from the outline, pins, partitions, memory places and scan
 structure of release 1.1. The layouts of the 1.0 GHz releases are not
@@ -1159,19 +1159,23 @@ the way budgets in bounds, and the 1.0 GHz flow keeps its own:
 Status
 ------
 
-``rtl/`` holds the RTL of release 1.1, which stays frozen so that make
-rebuilds the layouts of that release. Release 1.2 is that RTL with the
-patches in ``eco/`` applied, and its layout is a functional ECO on the routed
-top of release 1.1 (run record Reverse-path ECO). The way is that of release
-1.1.
+``rtl/`` holds the RTL of release 1.1 with the two APB-side mends: the
+counters' first snapshot after ``presetn`` and the sensor domain's reset
+acknowledge (section Clock domain crossings). The patches in ``eco/`` add
+release 1.2's reverse-path check to a copy of it. Make lays out both tops
+from this RTL: at 1.0 GHz from ``rtl/`` with the layout scripts of release
+1.1, and the reverse-path ECO stage then runs on that routed top (run record
+Reverse-path ECO); at 1,100 MHz from the patched copy, with the grade's
+settings and spare cells (sections The 1,100 MHz grade and The grade's
+second base). The mends leave the ways unchanged: the 1.0 GHz way is that of
+release 1.1 and the grade's way that of release 1.3, and make rebuilds both
+byte for byte.
 
-Release 1.3 adds the 1,100 MHz grade, the function of release 1.2 laid out
-anew for a 909 ps clock (section The 1,100 MHz grade). The 1.0 GHz releases
-are built as before. Release 1.4 lays the grade's top out again with spare
-cells and with its hold cells mended at their causes (section The grade's
-second base); the grade's way and the 1.0 GHz layouts do not move.
+Main is therefore not a named release. An earlier release's tops are rebuilt
+from that release's own commit, release 1.4 from 8aa1315 and release 1.3
+from 7925726, since their ``rtl/`` is without the mends.
 
-The RTL is frozen at commit 732e7a2, after the bench found trie and bitmap
+The RTL was frozen at commit 732e7a2, after the bench found trie and bitmap
 writes overtaking lookups and the cleared bit set again after a short APB
 reset, and after the first layouts of both levels called for no RTL change
 (the spine's slow trie step was mended in synthesis, and the sensor's input

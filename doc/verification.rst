@@ -135,8 +135,8 @@ random tables reach only by chance.
 Release 1.2 cases
 -----------------
 
-The testbench in ``tb/`` is that of release 1.1, and it still passes on the
-frozen RTL. ``eco/rpf_check_bench.patch`` changes the copy that make builds
+The testbench in ``tb/`` is that of release 1.1, and it passes on the RTL in
+``rtl/``. ``eco/rpf_check_bench.patch`` changes the copy that make builds
 under ``build/eco/src``: the model takes the reverse-path rules of release
 1.2, and the ``priority`` and ``parity`` runs gain named cases, since the
 description already holds twelve runs, the sign-off's maximum. Each case
@@ -212,15 +212,16 @@ the rule only through the model in the ``updates`` and ``random`` runs.
 The 1,100 MHz grade
 -------------------
 
-The grade's design descriptions run the same twelve runs on the RTL of
-release 1.2 with ``+period_ns=0.909``. The testbench's clock takes the period
+The grade's design descriptions run the same twelve runs on the RTL of the
+1.0 GHz top, ``rtl/`` with the patches in ``eco/``, with
+``+period_ns=0.909``. The testbench's clock takes the period
 from that argument, and at its 1 ps resolution the half period rounds to
 455 ps, so the simulated clock runs at 910 ps. The RTL's behaviour does not
 depend on the simulated period, and the workload figure is the count of
 accepted requests over the edges that carry them, times the period argument.
 The grade's workload run reads 550 Mpps and 13 cycles (``signoff run
 signoff/mfib_1100.toml --only bench``, also in CI). No case is added for the
-grade, whose RTL and testbench are those of release 1.2, and the grade's
+grade, whose RTL and testbench are those of the 1.0 GHz top, and the grade's
 whole sign-off runs measure coverage and draw mutants on them again.
 
 Reset bench
