@@ -50,4 +50,4 @@ macro_mw.mfib_way = 69.20
 [[extra_bench]]
 top = "mfib_reset_tb"
 files = ["tests/mfib_reset_tb.sv"]
-plusargs = ["+test=counter_reset", "+test=sensor_reset", "+test=sensor_power_up"]
+plusargs = ["+test=counter_reset", "+test=sensor_reset", "+test=sensor_power_up", "+test=trie_clear"]

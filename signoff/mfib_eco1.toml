@@ -75,4 +75,4 @@ max = 78
 [[extra_bench]]
 top = "mfib_reset_tb"
 files = ["tests/mfib_reset_tb.sv"]
-plusargs = ["+test=counter_reset", "+test=sensor_reset", "+test=sensor_power_up"]
+plusargs = ["+test=counter_reset", "+test=sensor_reset", "+test=sensor_power_up", "+test=trie_clear"]

@@ -4,9 +4,13 @@ module mfib_reset_tb;
 
   // registers and status bits
   localparam bit [11:0] ADDR_STATUS = 12'h000;
+  localparam bit [11:0] ADDR_COMMAND = 12'h004;
   localparam bit [11:0] ADDR_DROP_COUNT = 12'h00c;
+  localparam bit [11:0] ADDR_STAGE = 12'h020;
   localparam bit [11:0] ADDR_SENSOR_CTRL = 12'h040;
   localparam bit [11:0] ADDR_SENSOR_DATA = 12'h044;
+  localparam int BUSY = 0;
+  localparam int CLEARED = 1;
   localparam int CORE_READY = 2;
   localparam int SENSOR_READY = 3;
 
@@ -164,11 +168,39 @@ module mfib_reset_tb;
     $display("ERROR %0.2f ns: %s%s", $realtime, text, where);
   endfunction
 
-  // request traffic in about 60% of clk cycles
+  // request traffic in about 60% of clk cycles, or one request every second
+  // cycle (paced), or a single request that a task has set up (a probe)
   bit traffic_on = 1'b0;
+  bit paced_on = 1'b0;
+  bit paced_phase = 1'b0;
+  bit probe_due = 1'b0;
+  logic [7:0] probe_vrf;
+  logic [127:0] probe_grp;
+  logic [15:0] probe_tag;
+
+  // A paced request's group has bit 3 of every trie stride set, so that over
+  // rows whose child base is 0 its walk reads no row below 8 and never row 32
+  // of a level (see run_trie_clear).
+  function automatic bit [31:0] paced_group(bit [31:0] g);
+    g[27] = 1'b1;
+    g[21] = 1'b1;
+    g[15] = 1'b1;
+    g[9] = 1'b1;
+    g[3] = 1'b1;
+    return g;
+  endfunction
 
   always @(negedge clk) begin
-    if (traffic_on && below(10) < 6) begin
+    if (probe_due) begin
+      probe_due = 1'b0;
+      req_valid <= 1'b1;
+      req_vrf <= probe_vrf;
+      req_src <= {random32(), random32(), random32(), random32()};
+      req_grp <= probe_grp;
+      req_iif <= 8'(random32());
+      req_rpf_iif <= 8'(random32());
+      req_tag <= probe_tag;
+    end else if (traffic_on && below(10) < 6) begin
       req_valid <= 1'b1;
       req_vrf <= 8'(random32());
       req_src <= {random32(), random32(), random32(), random32()};
@@ -176,9 +208,18 @@ module mfib_reset_tb;
       req_iif <= 8'(random32());
       req_rpf_iif <= 8'(random32());
       req_tag <= 16'(random32());
+    end else if (paced_on && paced_phase) begin
+      req_valid <= 1'b1;
+      req_vrf <= 8'(random32());
+      req_src <= {random32(), random32(), random32(), random32()};
+      req_grp <= {paced_group(random32()), random32(), random32(), random32()};
+      req_iif <= 8'(random32());
+      req_rpf_iif <= 8'(random32());
+      req_tag <= 16'(random32());
     end else begin
       req_valid <= 1'b0;
     end
+    paced_phase = paced_on & ~paced_phase;
   end
 
   // drop count
@@ -506,6 +547,194 @@ module mfib_reset_tb;
     end
   endtask
 
+  // trie rows after a core reset in traffic
+  // Every core reset clears every table (Interface, section Core reset), but
+  // a lookup reaches a row below level 0 only through a row above it, and
+  // level 0 is cleared too. So rows are written at levels 1 to 5 before the
+  // reset, and after it software writes a chain of rows again, down to the
+  // parent of each old row, and looks the old row up through it.
+  localparam bit [7:0] CHAIN_VRF = 8'ha5;
+  localparam bit [7:0] CHAIN_ROW = 8'd32;
+  localparam int OLD_ROWS = 6;
+
+  function automatic bit [63:0] trie_row(bit [7:0] tag, bit child, bit [7:0] base, bit valid,
+                                        bit [31:0] result);
+    bit [63:0] row;
+    row = '0;
+    row[31:0] = result;
+    row[32] = valid;
+    row[40:33] = base;
+    row[41] = child;
+    row[49:42] = tag;
+    row[63] = ^row[62:0];
+    return row;
+  endfunction
+
+  // the tag of a row on the chain at a level, the row index of its parent
+  function automatic bit [7:0] chain_tag(int level);
+    return level == 1 ? CHAIN_VRF : CHAIN_ROW;
+  endfunction
+
+  // results: of the chain's row at a level, and of an old row
+  function automatic bit [31:0] chain_result(int level);
+    return 32'hc0c0_0000 | 32'(level);
+  endfunction
+
+  function automatic bit [31:0] old_result(int round, int level, int row);
+    return 32'hc0de_0000 | (32'(round) << 12) | (32'(level) << 8) | 32'(row);
+  endfunction
+
+  // busy and cleared low, so that commands are taken
+  task automatic open_commands();
+    bit [31:0] status;
+    bit slverr;
+    int done_edge;
+    real start = $realtime;
+    apb_write(ADDR_STATUS, 32'h0000_0002, slverr, done_edge);
+    forever begin
+      apb_read(ADDR_STATUS, status, done_edge);
+      if (status[BUSY] === 1'b0 && status[CLEARED] === 1'b0 && status[CORE_READY] === 1'b1) begin
+        break;
+      end
+      if (status[CLEARED] === 1'b1) begin
+        apb_write(ADDR_STATUS, 32'h0000_0002, slverr, done_edge);
+      end
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("STATUS reads %h 2000 ns after cleared was written", status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic trie_write(int level, int row, bit [63:0] data);
+    bit [31:0] status;
+    bit slverr;
+    int done_edge;
+    real start;
+    for (int i = 0; i < 2; i++) begin
+      apb_write(ADDR_STAGE + 12'(4 * i), data[32*i +: 32], slverr, done_edge);
+      if (slverr) begin
+        fail($sformatf("STAGE%0d write refused", i));
+      end
+    end
+    apb_write(ADDR_COMMAND, 32'd1 | (32'(level) << 4) | (32'(row) << 8), slverr, done_edge);
+    if (slverr) begin
+      fail($sformatf("COMMAND write of trie level %0d row %0d refused", level, row));
+      return;
+    end
+    start = $realtime;
+    forever begin
+      apb_read(ADDR_STATUS, status, done_edge);
+      if (status[BUSY] === 1'b0) begin
+        break;
+      end
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("busy still set 2000 ns after the command of trie level %0d row %0d", level, row));
+        break;
+      end
+    end
+  endtask
+
+  // level 0 row CHAIN_VRF and row CHAIN_ROW of levels 1 to 4, each with a
+  // result, a child and child base 0
+  task automatic write_chain();
+    trie_write(0, CHAIN_VRF, trie_row(CHAIN_VRF, 1'b1, 8'd0, 1'b1, chain_result(0)));
+    for (int level = 1; level <= 4; level++) begin
+      trie_write(level, CHAIN_ROW, trie_row(chain_tag(level), 1'b1, 8'd0, 1'b1, chain_result(level)));
+    end
+  endtask
+
+  // one lookup down the chain to row 'row' of level 'level', checked at the
+  // result ports; from a posedge of pclk to one again
+  task automatic trie_probe(int level, int row, bit [31:0] expected, string expectation);
+    bit [7:0] stride [1:5];
+    int waited = 0;
+    for (int j = 1; j <= 5; j++) begin
+      stride[j] = j < level ? CHAIN_ROW : (j == level ? 8'(row) : 8'd7);
+    end
+    @(posedge clk);
+    probe_vrf = CHAIN_VRF;
+    probe_grp = {stride[1], stride[2][5:0], stride[3][5:0], stride[4][5:0], stride[5][5:0],
+                 random32(), random32(), random32()};
+    probe_tag = 16'(random32());
+    probe_due = 1'b1;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (res_valid !== 1'b1 && waited < 40);
+    if (res_valid !== 1'b1) begin
+      fail($sformatf("no result for the lookup of trie level %0d row %0d", level, row));
+    end else if (res_tag !== probe_tag || res_kind !== 2'd1 || res_data !== expected || res_err !== 1'b0
+                 || res_rpf_ok !== 1'b1) begin
+      fail($sformatf({"lookup of trie level %0d row %0d gives tag %h kind %0d data %h err %b rpf_ok %b, ",
+                      "expected tag %h kind 1 data %h err 0 rpf_ok 1 (%s)"}, level, row, res_tag, res_kind,
+                     res_data, res_err, res_rpf_ok, probe_tag, expected, expectation));
+    end
+    next_cycle();
+  endtask
+
+  // Two rounds, with the reset at either phase of the paced requests, so
+  // that the trie stages that hold a request when the reset arrives are 0, 2
+  // and 4 in one round and 1, 3 and 5 in the other. After each a lookup of
+  // each old row must end at the chain's row above it, whose result it
+  // gives.
+  task automatic run_trie_clear();
+    bit [31:0] status;
+    int done_edge;
+    int probes = 0;
+    bring_up();
+    open_commands();
+    for (int round = 0; round < 2; round++) begin
+      where = $sformatf(" (round %0d)", round);
+      for (int level = 1; level <= 5; level++) begin
+        for (int row = 0; row < OLD_ROWS; row++) begin
+          trie_write(level, row, trie_row(chain_tag(level), 1'b0, 8'd0, 1'b1, old_result(round, level, row)));
+        end
+      end
+      write_chain();
+      for (int level = 1; level <= 5; level++) begin
+        for (int row = 0; row < OLD_ROWS; row++) begin
+          trie_probe(level, row, old_result(round, level, row), "the row as written");
+          probes++;
+        end
+      end
+      // paced requests, and a core reset among them
+      @(posedge clk);
+      paced_on = 1'b1;
+      repeat (40 + round) begin
+        @(negedge clk);
+      end
+      rst_n = 1'b0;
+      repeat (8) begin
+        @(negedge clk);
+      end
+      paced_on = 1'b0;
+      repeat (200) begin
+        @(negedge clk);
+      end
+      next_cycle();
+      apb_read(ADDR_STATUS, status, done_edge);
+      if (status[CORE_READY] !== 1'b0) begin
+        fail($sformatf("core ready reads %b in a core reset", status[CORE_READY]));
+      end
+      @(negedge clk);
+      rst_n = 1'b1;
+      next_cycle();
+      wait_status(CORE_READY, 2000.0);
+      open_commands();
+      write_chain();
+      for (int level = 1; level <= 5; level++) begin
+        for (int row = 0; row < OLD_ROWS; row++) begin
+          trie_probe(level, row, chain_result(level - 1),
+                     $sformatf("the chain's row at level %0d, since the reset cleared the row below it", level - 1));
+          probes++;
+        end
+      end
+    end
+    where = "";
+    $display("%0d trie lookups over two core resets in paced requests", probes);
+  endtask
+
   // watchdog on simulated time
   initial begin
     real limit;
@@ -531,6 +760,7 @@ module mfib_reset_tb;
       "counter_reset": run_counter_reset();
       "sensor_reset": run_sensor_reset();
       "sensor_power_up": run_sensor_power_up();
+      "trie_clear": run_trie_clear();
       default: fail($sformatf("no run named %s", test));
     endcase
     idle(2);

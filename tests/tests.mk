@@ -118,17 +118,18 @@ xprop-eco-sim: $(cell_models) $(way_placed) $(eco_netlist)
 	$(call simulate,$(scan_dir)/mfib_eco1,xprop,xprop_top_tb, \
 	  $(top_sources) $(way_placed) $(eco_netlist) tests/xprop_top_tb.sv)
 
-# second testbench, on the APB reset's effect on the counters and the sensor domain
+# second testbench, on the APB reset's effect on the counters and the sensor
+# domain, and on the trie's clear after a core reset in traffic
 reset_dir := build/reset_bench$(grade)
 reset_files := $(bench_rtl) $(bench_models) tests/mfib_reset_tb.sv
-reset_runs := counter_reset sensor_reset sensor_power_up
+reset_runs := counter_reset sensor_reset sensor_power_up trie_clear
 reset_period := $(if $(grade),+period_ns=0.909)
 power_up_seeds := $(shell seq 1 48)
 
 # $(call bench_passed,LOG) is true when the last line of LOG is BENCH PASS
 bench_passed = [ "$$(grep -v '^ *$$' $(1) | tail -n 1)" = "BENCH PASS" ]
 
-.PHONY: test-resets test-power-up
+.PHONY: test-resets test-power-up test-trie-clear
 
 test-resets:
 	mkdir -p $(reset_dir)
@@ -164,3 +165,24 @@ test-power-up:
 	done; \
 	echo "$$failed of $(words $(power_up_seeds)) seeds failed"; \
 	test $$failed -eq 0
+
+# The trie_clear run must fail on a copy of rtl/ whose trie stage registers
+# keep their request through a core reset (the reset of 'live' left out), and
+# name a row that the clear left.
+trie_fault_dir := $(reset_dir)/fault_trie_live
+
+test-trie-clear:
+	rm -rf $(trie_fault_dir)
+	mkdir -p $(trie_fault_dir)/rtl
+	cp rtl/*.sv $(trie_fault_dir)/rtl/
+	sed -i "s/^\( *\)live <= 1'b0;$$/\1;/" $(trie_fault_dir)/rtl/mfib_trie.sv
+	test "$$(diff rtl/mfib_trie.sv $(trie_fault_dir)/rtl/mfib_trie.sv | grep -c '^>')" -eq 1
+	printf '%s\n' $(patsubst rtl/%,$(trie_fault_dir)/rtl/%,$(bench_rtl)) $(bench_models) \
+	  tests/mfib_reset_tb.sv > $(trie_fault_dir)/files.f
+	$(call bench_sim,mfib_reset_tb) -f $(trie_fault_dir)/files.f +test=trie_clear $(reset_period) \
+	  > $(trie_fault_dir)/trie_clear.log 2>&1
+	@if $(call bench_passed,$(trie_fault_dir)/trie_clear.log); then \
+	  echo "the trie_clear run passed a trie whose stages keep a request through a core reset"; exit 1; \
+	fi
+	grep -q 'ERROR .*lookup of trie level [1-5] row [0-5] gives .* data c0de' $(trie_fault_dir)/trie_clear.log
+	@echo "the trie_clear run fails on the copy: $$(grep -c '^ERROR' $(trie_fault_dir)/trie_clear.log) errors"
