@@ -228,7 +228,8 @@ Reset bench
 -----------
 
 ``mfib_reset_tb`` in ``tests/mfib_reset_tb.sv`` is a second, smaller bench of
-``mfib`` for what the ports show after an APB reset. The bench in ``tb/`` is
+``mfib`` for what the ports show after an APB reset, and after a core reset
+in traffic in the trie's rows below level 0. The bench in ``tb/`` is
 the specification's locked bench and is unchanged, so these runs stand in a
 bench of their own. It keeps the forms of ``mfib_tb``: the design stands once
 as ``dut`` and is seen only at its ports, ``clk`` takes its period from
@@ -236,8 +237,9 @@ as ``dut`` and is seen only at its ports, ``clk`` takes its period from
 has a watchdog on simulated time, and the last line reads ``BENCH PASS`` only
 when no check failed. The bench has its own APB requester, which changes
 ``presetn`` and the APB inputs 2 ns after a rising edge of ``pclk``. It holds
-no model and no tables. Requests carry random keys, and their results are not
-checked.
+no model. Requests carry random keys and their results are not checked,
+except in ``trie_clear``, whose lookups are checked against trie rows that
+the run writes itself.
 
 Edge E is the ``pclk`` edge that samples ``presetn`` high after a reset.
 
@@ -275,6 +277,20 @@ Edge E is the ``pclk`` edge that samples ``presetn`` high after a reset.
        2, software writes ``SENSOR_CTRL`` = 0x2703 back to back until a write
        is taken (odd seed), or polls ``STATUS`` first (even seed).
      - as ``sensor_reset``
+   * - ``trie_clear``
+     - Two rounds. Rows 0 to 5 of trie levels 1 to 5 are written with a
+       valid result and no child, and a chain of rows with results and
+       children leads to each: row 0xA5 of level 0 and row 32 of levels 1
+       to 4, all with child base 0. Then one request every second ``clk``
+       cycle, with random keys, and ``rst_n`` low among them for over 200
+       ``clk`` cycles, from one cycle later in the second round than in
+       the first. After the clear, software writes the chain again and looks up each
+       of the 30 rows through it.
+     - Before the reset each lookup gives its row's result. After it each
+       gives the result of the chain's row at the level above, since the
+       clear left no row below it (*Interface*, section Core reset):
+       ``res_kind`` 1, ``res_err`` 0 and ``res_rpf_ok`` 1, in the request's
+       ``res_tag``.
 
 The 22 edges are the 20 cycles of *Interface*, section Registers, and two more
 for the bench's sampling and the three ``clk`` cycles by which the core counts
@@ -284,6 +300,15 @@ behind a request. Before ``sensor ready`` has been read as 1, a
 must then equal the sensor model's value for the trim. The code is due at
 ``pclk`` edge D + 2 of *Interface*, section Sensor, about 45 ``pclk`` cycles
 after the write, and the bench allows 60.
+
+A lookup reaches a trie row below level 0 only through the row above it,
+and a core reset clears level 0 as well, so after the reset no lookup of
+the locked bench's ``core_reset`` run reads a row below level 0 whatever
+the clear left there. ``trie_clear`` writes the chain again to reach
+them. The paced requests put a request in trie stages 0, 2 and 4 at the
+reset in one round, and in stages 1, 3 and 5 in the other, and their
+group bits set bit 3 of every trie stride, so that they read no row below
+8 and never row 32 of a level.
 
 The ``sensor_power_up`` run takes the first ``sens_clk`` edge from its seed,
 between 0.1 and 20.1 ns, because a random start state alone does not reach
@@ -298,16 +323,24 @@ which has no reset, so the run is repeated from random start states.
    * - Target
      - Runs
    * - ``make test-resets``
-     - The three runs in the four-state simulator, with the files of ``make
+     - The four runs in the four-state simulator, with the files of ``make
        test`` followed by the bench. A run passes when its last line is
        ``BENCH PASS``. With ``GRADE=1100`` the runs get ``+period_ns=0.909``.
+   * - ``make test-trie-clear``
+     - ``trie_clear`` on a copy of ``rtl/`` in which the trie's stage
+       registers ``live`` keep their value through a core reset (the reset
+       assignment in ``rtl/mfib_trie.sv`` replaced by an empty statement).
+       It fails unless the run fails with a lookup that gives an old
+       row's result. With ``GRADE=1100`` the run gets
+       ``+period_ns=0.909``.
    * - ``make test-power-up``
      - ``sensor_power_up`` for seeds 1 to 48, each from a random two-state
        start of every flip-flop in ``mfib`` drawn from the seed. It prints
        the number of seeds that failed and fails if any did.
 
-The RTL of release 1.4 fails both targets at both grades, and the RTL in
-``rtl/`` passes them. The ``sensor_power_up`` run of ``make test-resets``
+The RTL of release 1.4 fails ``counter_reset``, ``sensor_reset`` and
+``make test-power-up`` at both grades, and the RTL in ``rtl/`` passes
+them. The ``sensor_power_up`` run of ``make test-resets``
 starts from unknown values and passes on both. The targets take another RTL
 through ``bench_rtl``, so release 1.4's can be run from a work tree of its
 commit::
@@ -342,13 +375,40 @@ limit raised in a copy of the bench outside the tree.
      - 8 of 48 seeds fail in the same two ways
      - 0 of 48 seeds fail
 
-The runs simulate 23 us, 217 us and 0.65 us. Their run times were measured on
-a machine loaded by other jobs. The three top configurations list the bench
-as an extra bench of the same top, so the sign-off's coverage and mutant
-checks count its runs beside the locked bench's twelve. At a release only
-the design's own bench binds those two checks. With it, the whole sign-off
-runs of the three tops in run mend-2 gave lines and branches at 100% and
-mutants caught at 100% in both draws.
+``trie_clear`` passes on ``rtl/`` at both clock periods in ``make
+test-resets``, and from random two-state starts of ``mfib`` with seeds 1
+to 3, run by hand. It also passes on ``rtl/`` and on the ECO's patched copy
+in the coverage builds of the sign-off's coverage check (``signoff run
+signoff/mfib.toml`` and ``signoff/mfib_eco1.toml``, ``--only
+lock,design,bench,mutants,coverage``, as in CI). On the copy of ``make
+test-trie-clear`` it fails at both clock periods, and from the same three
+random starts. With the ten-error limit raised in a copy of the bench
+outside the tree, 15 of the 60 lookups after the two resets give the old
+row's result, at both periods, and each row m of level k with m below k
+fails exactly once:
+
+- first round, with requests in trie stages 1, 3 and 5 at the reset: row 0
+  of level 2, row 1 of level 3, rows 0 and 2 of level 4, rows 1 and 3 of
+  level 5;
+- second round, with requests in stages 0, 2 and 4: row 0 of level 1, row
+  1 of level 2, rows 0 and 2 of level 3, rows 1 and 3 of level 4, rows 0,
+  2 and 4 of level 5.
+
+A request kept in stage j drives the address of level j + 1 + m in clear
+cycle m, so that level writes its cleared row at the request's walk row
+and not at row m.
+
+The runs simulate 23 us, 217 us, 0.65 us and 15 us. The run times of the
+first three were measured on a machine loaded by other jobs. Those of
+``trie_clear`` come from ``make test-resets`` and from the coverage build
+of the sign-off's coverage check run as in CI. The three top
+configurations list the bench as an extra bench of the same top, so the
+sign-off's coverage and mutant checks count its runs beside the locked
+bench's twelve. At a release only the design's own bench binds those two
+checks. With it, the whole sign-off runs of the three tops in run mend-2,
+which listed the first three runs, gave lines and branches at 100% and
+mutants caught at 100% in both draws. With ``trie_clear`` listed too, the
+runs of ``mfib`` and ``mfib_eco1`` as in CI gave the same.
 
 .. list-table::
    :header-rows: 1
@@ -357,18 +417,22 @@ mutants caught at 100% in both draws.
      - ``counter_reset``
      - ``sensor_reset``
      - ``sensor_power_up``
+     - ``trie_clear``
    * - sign-off's Verilator build
      - 0.3 s
      - 1.7 s
      - 0.03 s
+     - 0.25 s
    * - Verilator build of ``VERILATE`` in ``tools/tools.mk``
      - 6.0 s
      - 3.5 s
      - 0.04 s
+     - not measured
    * - four-state simulator, ``make test-resets``
      - 3 s
      - 3 s
      - under 1 s
+     - 1 s
 
 ``make test-resets`` takes 6 s and ``make test-power-up`` about 19 s.
 
